@@ -105,10 +105,11 @@ in the RTL, while those to the grid and the LEF belong to the layout flow.
        cells, which would not fit the planned outline.
      - Raised as serious
      - No change. The ceiling is twice the estimate because synthesis
-       settings alone move the count by half. H is chosen at the first
-       synthesis to hold the size near 50,000 cells, and the outline at 54%
-       utilization joins the limits as a goal on die area at RTL freeze.
-     - Cell count of the first synthesis, floorplan check
+       settings alone move the count by half. H was chosen at the first
+       synthesis, and the outline at 54% utilization joined the limits at
+       RTL freeze as a goal on die area of at most 29,392 um2.
+     - First synthesis (72,446 cells at H = 2), floorplan check (54.01% on
+       placement run 6)
    * - R11. The IR check counts the SRAMs' own Liberty power on top of the
        locked figures
      - Each SRAM view gives 1.345 pJ on each clock edge, about 2.7 mW at

@@ -8,45 +8,65 @@ on the east edge, on the same tracks. The Bellbird-DWC interface page
 specifies the ports and their behaviour. This page says what you receive and
 how to place, clock, reset, power and test the copies.
 
-No view is signed off yet, and the hand-off target that builds them is not
-written yet. The table gives what each release will contain.
+``make handoff``, which ``make signoff`` runs, writes every view of the
+routed block into ``build/flow/handoff``. The block is signed off only when
+``make signoff`` passes from a fresh clone, and the README says whether it has.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 56 26
+   :widths: 22 78
 
    * - View
      - Contents
-     - Status
-   * - GDS
+   * - ``bellbird_dwc.gds``
      - Full layout, M1 to M9
-     - Planned
-   * - LEF
+   * - ``bellbird_dwc.lef``
      - Abstract with the signal pins, the M9 supply pins, and obstructions
        with the keep-out cut out of M1 to M4
-     - Planned
-   * - Liberty, SS, TT and FF
-     - Timing model from the block's own STA at each corner, including the
-       clock insertion delay
-     - Planned
-   * - Netlist
+   * - ``bellbird_dwc_WC.lib``, ``_TC.lib``, ``_BC.lib``
+     - Timing model at SS, TT and FF with the latest clock-to-output
+       arrivals. Read it for setup, or with ``read_liberty -max``
+   * - ``bellbird_dwc_WC_min.lib``, ``_TC_min.lib``, ``_BC_min.lib``
+     - The same model with the earliest clock-to-output arrivals. Read it
+       with ``read_liberty -min`` for hold
+   * - ``bellbird_dwc.v``
      - Final Verilog netlist with the scan chains stitched
-     - Planned
-   * - SPEF
+   * - ``bellbird_dwc.spef``
      - Parasitics of the final layout
-     - Planned
-   * - SDC
-     - Constraints of modes ``func`` and ``shift``
-     - The block's own constraints exist. The hand-off copy is planned
+   * - ``bellbird_dwc.func.sdc``, ``bellbird_dwc.shift.sdc``
+     - The block's constraints of modes ``func`` and ``shift``, written out
+       with each port budget set against a register clock pin
+   * - ``bellbird_dwc.scan_chains.txt``
+     - Each scan chain's flip-flops in shift order, one line each with its
+       chain number
 
-Paths through the SRAMs rest on their typical-only views, so the Liberty arcs
-that cross an SRAM are estimates at SS and FF.
+Timing models
+-------------
+
+Each model is written from the block's own timing at its corner, in a session
+that loads that corner alone. Its setup and hold arcs and its clock tree arcs
+come from OpenSTA's ``write_timing_model``. That command gives each output
+only the latest clock-to-output arrival, also for hold, so each output's arcs
+are written again from the block's timing at every load of the table, with
+the latest arrivals in the first file and the earliest in the ``_min`` file.
+Those tables include the block's own wire to the pin, so an output pin's
+capacitance is zero and your load at the pin indexes the table. A check
+compares every arc of each model with the block's own timing at its corner,
+at each load of the table and midway between each two, and passes within
+5 ps (exit criterion 3).
+
+The models take the ports with sharp edges and no load, and carry no OCV
+derate and no clock uncertainty, so apply your own. The setup and hold arcs
+are single values, which do not follow the slew at an input pin. The clock
+tree arcs give the latest and earliest arrival of the rising edge at the
+block's registers and SRAMs. Paths through the SRAMs rest on their
+typical-only views, so the arcs that cross an SRAM are estimates.
 
 Placement
 ---------
 
-The planned outline is about 160 um wide and 123 um tall, and the first
-synthesis fixes it. The views are drawn for R0, with the activation and kernel
+The outline is 195.050 um wide and 150.685 um tall (29,391 um2), fixed at
+RTL freeze from placement run 6. The views are drawn for R0, with the activation and kernel
 pins on the west edge, the result pins on the east edge and the keep-out in
 the northeast corner. A mirrored copy moves the pins and the keep-out with it,
 so your tracks and the sensor must follow.
@@ -71,8 +91,8 @@ The kernel pins are also on the west edge, below the kernel store. The
 register port, the clocks, the resets and the scan pins are on the north
 edge. The south edge has no pins.
 
-The block uses M1 to M7 for its signals and M8 and M9 for its grid, so no
-layer is left for NPU signals across the outline.
+The block routes its signals on M2 to M7, and its grid covers M1 to M9 over
+the whole outline, so no layer is left for NPU signals across it.
 
 Clocks
 ------
@@ -130,8 +150,10 @@ The supply pins ``VDD`` and ``VSS`` are the block's M9 straps. Connect the
 NPU's grid to them over the whole outline. The specification's limit of 3%
 static IR drop applies inside the block, from its M9 pins. The NPU's own drop
 to those pins adds to it, so your grid must keep its share of the chip's
-budget. Each copy's SRAMs draw about 47 mW at 1 GHz as the IR check counts
-them (an estimate from typical-only views), and the logic adds to that.
+budget. On run 7 the sign-off power check gave 79.3 mW at TT with the
+workload's activity, 47.5 mW of it in the SRAMs, and the block's own static
+drop was 0.52% on VDD and 0.66% on VSS. These figures rest on typical-only
+SRAM views and are estimates.
 
 Thermal sensor keep-out
 -----------------------
@@ -141,8 +163,8 @@ corner of every copy. The block keeps that square free of rows, cells, taps
 and fill, and of every M1 to M4 wire, followpin rails included. Its supply
 straps on M5 and above may cross it. The delivered LEF cuts its M1 to M4
 obstructions, and any overlap shape, out of the square, so that you can place
-the sensor and reach it on M1 to M4. A check that places a 10 x 10 um dummy
-sensor in the delivered LEF is planned and not built yet.
+the sensor and reach it on M1 to M4. A check places a 10 x 10 um dummy sensor
+in the delivered LEF, and the sensor fits in the abstract of run 7.
 
 Scan
 ----
@@ -153,6 +175,8 @@ and ``test_mode`` at 1 and run both clocks at 100 MHz. ``test_mode`` holds the
 SRAM enables low, so scan does not test the SRAMs. In functional operation
 hold both at 0. The synchronizer flip-flops are not on any chain.
 
-From the RTL, the ``clk`` chains will hold about 490 flip-flops each and the
-``reg_clk`` chain about 74. Each release gives the chain order and lengths
-from the stitched netlist.
+In the final netlist of run 7, each ``clk`` chain holds 544 or 545
+flip-flops and the ``reg_clk`` chain holds 74. ``bellbird_dwc.scan_chains.txt``
+gives the order of each release. Each chain ends on a buffer that drives its
+``scan_out`` pin from near the chain's last flip-flop, so some ``scan_out``
+pins see a long wire. The models give their slews at your load.

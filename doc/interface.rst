@@ -421,5 +421,5 @@ Scan
 
 ``scan_en`` and ``test_mode`` are 0 in functional operation. In test mode
 the SRAM enables are held low. Scan shift uses both clocks at 100 MHz, with
-16 chains (15 on ``clk`` and one on ``reg_clk``). The chain order is given in
-the integration notes of each release.
+16 chains (15 on ``clk`` and one on ``reg_clk``). Each release gives the
+chain order in the file ``bellbird_dwc.scan_chains.txt`` among its views.

@@ -13,10 +13,11 @@ rows leave on the result port. The Bellbird-DWC interface page specifies the
 ports, formats, registers and resets, and this page does not repeat them.
 
 The top parameter ``H`` is the number of adjacent output columns computed
-side by side. The RTL accepts 1 to 3, and the plan is ``H = 2``. The first
-synthesis fixes H by cell count against the target of about 50,000 placed
-cells. Because ``H = 1`` misses both row goals (see `Cycle budget`_), the
-choice is between 2 and 3. Figures on this page are for ``H = 2``.
+side by side. The RTL accepts 1 to 3, and the block is built at ``H = 2``.
+The first synthesis gave 53,146 cells at ``H = 1``, 72,446 at ``H = 2`` and
+92,678 at ``H = 3`` (``runs/h_choice.rst``). ``H = 1`` misses both row goals
+(see `Cycle budget`_), so 2 is the smallest usable value. Figures on this page
+are for ``H = 2``.
 
 Units
 -----
@@ -124,11 +125,15 @@ to zero after the read, and no bank is enabled for a padding column. The
 cycle after a lane's last update, its four sums move to the holding register.
 The two lanes finish one cycle apart, so one holding register serves both.
 
-The requantizer takes one column of four channels a cycle in four stages:
+The requantizer takes one column of four channels a cycle. It selects the
+group's bias, scale and shift into a register beside the holding register,
+and then works in five stages:
 
 #. bias added at 33 bits,
-#. 33 x 16 multiply in two halves,
-#. halves combined with the rounding term,
+#. the sum multiplied by each 4-bit nibble of the scale, each product a sum
+   of shifted copies,
+#. nibble products added in pairs,
+#. pairs combined with the rounding term,
 #. arithmetic shift and saturation to INT8.
 
 Its result goes into the 16-entry result FIFO. Each result carries a flag
@@ -266,7 +271,9 @@ Clocks
      - 78
 
 The flip-flop counts are from the RTL as Yosys elaborates it (``proc`` and
-``flatten``, before optimization), and synthesis may change them.
+``flatten``, before optimization). The synthesized netlist of placement run 6,
+which the RTL freeze keeps, holds 8,247 scan flip-flops and 10 synchronizer
+flip-flops.
 Setup and hold are timed at SS (0.63 V, 100 C) and hold also at FF, with 5%
 OCV derates early and late on cells and nets. The SRAM views are typical only,
 so the SRAM cells get 10% derates, and every path through an SRAM is an
@@ -365,8 +372,7 @@ Clock gates
 ~~~~~~~~~~~
 
 Every gate is an ``ICGx1_ASAP7_75t_L`` behind ``clock_gate``, with its test
-enable on ``scan_en``. At ``H = 2`` there are 39 gates, and 6,161 of the
-7,348 ``clk`` flip-flops sit behind them.
+enable on ``scan_en``. At ``H = 2`` there are 68 gates (placement run 6).
 
 .. list-table::
    :header-rows: 1
@@ -381,12 +387,12 @@ enable on ``scan_en``. At ``H = 2`` there are 39 gates, and 6,161 of the
      - Capture
      - 1
    * - ``mac_array``
-     - Distribution, lane delay, partial products, products, tree, holding
-       register, and one for the accumulators of each lane
-     - 8
+     - Distribution, lane delay and holding register, and in each of the
+       eight channels its partial products, products, tree and accumulators
+     - 3 + 32
    * - ``requant``
-     - Its four stages
-     - 4
+     - Descriptor select and its five stages
+     - 6
    * - ``kernel_loader``
      - Word quarters
      - 4
@@ -421,8 +427,8 @@ to 14 on ``clk`` and chain 15 on ``reg_clk``, so no chain changes clock. The
 synchronizer flip-flops (six on ``clk`` and four on ``reg_clk``) stay out of
 the chains, so no chain ends on a first stage. An odb script swaps in the
 scan flops (``SDFHx1_ASAP7_75t_L``) after the floorplan, and the chains are
-stitched by location after placement. From the elaborated RTL this gives
-about 490 flip-flops on each ``clk`` chain and 74 on the ``reg_clk`` chain.
+stitched by location after placement. In the final netlist of run 7, each
+``clk`` chain holds 544 or 545 flip-flops and the ``reg_clk`` chain holds 74.
 The scan ports stand in the RTL with ``scan_out`` tied low until the chains
 are stitched, so that RTL, LEF and Liberty agree.
 
@@ -469,17 +475,18 @@ Floorplan
 * Signals route on M2 to M7. M8 and M9 carry only power, and the block's
   supply pins are its M9 straps. The grid covers M1 to M9 over the whole core.
 
-The delivered LEF abstract must keep the keep-out usable. Its M1 to M4
-obstructions, and any overlap shape, are cut out of the 10 x 10 um corner, and
-a check of the delivered LEF places a 10 x 10 um dummy sensor there. Neither
-is built yet.
+The LEF abstract keeps the keep-out usable. Its M1 to M4 obstructions, and
+any overlap shape, are cut out of the 10 x 10 um corner. A check then places a
+10 x 10 um dummy sensor there. The sensor fits in the abstract of run 7, and
+the check fails on its bad abstract.
 
 Sizes and margins
 -----------------
 
 The planning sizes below rest on an estimate of the cell count and on the
-fakeram7 abstracts, and the first synthesis replaces them. Its cell count,
-outline and timing go into the run table in ``runs/``.
+fakeram7 abstracts, at a planned outline of 160 um by 123 um. The outline at
+RTL freeze, further down, replaces them and gives every edge more room, and
+the run table in ``runs/`` gives each run's cell count and timing.
 
 Outline
 ~~~~~~~
@@ -512,7 +519,7 @@ Outline
      - 1.3 x 123 um
      - 160 um
    * - Macros in the core
-     - 5,602 / 19,680
+     - 5,602 / 19,633
      - 28%
    * - Keep-out
      - 10 um x 10 um
@@ -634,20 +641,21 @@ figures come from typical-only views and are estimates.
 At 0.70 V the SRAMs draw about 68 mA, of which 18 mA enters the kernel store
 and 6.2 mA each bank. This current is concentrated in the west and south, so
 the straps and via stacks over the macros are sized for it down to the
-macros' M4 rails. The logic's share comes from the power check on the
-workload run, which has not run yet. A grid run on the placed database
-checks the grid before routing, and the IR check on the routed database
-decides.
+macros' M4 rails. On run 7 the sign-off power check gave 79.3 mW at TT with
+the workload's activity, of which 47.5 mW is in the SRAMs and 11.7 mW in the
+clock. The grid run on placed run 6 read a drop of 2.02% on VDD and 2.13% on
+VSS, and the sign-off IR check on routed run 7 read 0.52% and 0.66%. These
+figures rest on typical-only SRAM views and are estimates.
 
 Clock tree
 ~~~~~~~~~~
 
 The specification's limits are an insertion delay of at most 350 ps and a
 skew of at most 80 ps at every corner, so that sixteen copies balance from
-one tap. The sinks are 7,348 flip-flops, 6,161 of them behind 39 gates, and
-nine SRAM clock pins of 25 fF each, which join the register tree. The
-farthest sinks lie about 200 um from ``clk`` (Manhattan distance at the
-planned outline).
+one tap. The sinks are the ``clk`` flip-flops, most of them behind the 68
+gates, and nine SRAM clock pins of 25 fF each, which join the register tree.
+The planning estimate below was made at the planned outline, with about
+200 um from ``clk`` to the farthest sinks and 39 gates.
 
 .. list-table::
    :header-rows: 1
@@ -669,8 +677,9 @@ planned outline).
      - 5.8 to 11.5 fF
      - 44 to 75 ps
 
-The largest gate, on the MAC array's partial products, feeds 1,600
-flip-flops at ``H = 2``, so it needs about three buffer levels behind it. With
+In the plan, one gate on the MAC array's partial products fed about 1,600
+flip-flops, so it needed about three buffer levels behind it. Each MAC channel
+now has gates of its own, so the load behind each gate is far smaller. With
 six ``BUFx12f`` stages and one gate on the longest path, the insertion delay
 is 6 x (30 to 44) + (44 to 75) = 224 to 339 ps before wire delay, and the
 gated branches have no room for another stage. The gate alone accounts for 44
@@ -752,8 +761,8 @@ named after its plusargs (``test=random,seed=2``, for example).
        meet on one resource
 
 Mutants count from the first landing whose testbench passes, and coverage
-from RTL freeze. Both are measured by the ``signoff`` command against its own
-bars.
+from RTL freeze. Both run in CI and are measured by the ``signoff`` command
+against its own bars.
 
 Project scripts
 ~~~~~~~~~~~~~~~
@@ -783,7 +792,10 @@ Project scripts
      - Every result pin on the track and layer of its activation counterpart
      - Final layout
    * - Liberty-arc check
-     - Each model's arcs within 5 ps of the block's own STA at that corner
+     - Each model's setup, hold, clock-to-output, output slew and clock tree
+       arcs within 5 ps of the block's own STA at that corner, at each load
+       of the table and midway between each two. Must fail once on a model
+       with one arc moved by 8 ps
      - Hand-off views
    * - Clock and VT report
      - Insertion delay, skew and SLVT share
@@ -791,19 +803,20 @@ Project scripts
    * - LEF keep-out check
      - A 10 x 10 um dummy sensor placed in the corner of the delivered LEF
        meets no M1 to M4 obstruction or overlap shape
-     - Open, not built
+     - LEF abstract of the routed database
 
-So far the RTL has passed a directed run against the model at K = 7, 9 and
-31 with random gaps on the streams, and the only figure taken from a run is
-the first K = 31 row of the workload. The other runs, the coverage and mutant
-checks and the project's scripts have not run yet.
+On run 7 the sign-off command passed every check, including the bench on the
+synthesized and final netlists, line and branch coverage of 100% and 99.4%,
+and the mutant check (First sign-off run). The workload run gave 384 cycles a
+row at K = 7 and 4,225 at K = 31. Every project script in the table passed on
+run 7 and failed on its bad case, except the Liberty-arc check, which was
+written after that run.
 
 Sign-off plan
 -------------
 
 The design is judged by the installed ``signoff`` command. Its configuration,
-``signoff/bellbird_dwc.toml``, includes the locked limits and is still to be
-written. A full run
+``signoff/bellbird_dwc.toml``, includes the locked limits. A full run
 (``signoff run signoff/bellbird_dwc.toml``) checks the testbench on RTL and
 netlists, coverage and mutants, equivalence, the clock-domain crossings,
 timing, the layout, the power grid and IR drop, and DRC and LVS.
@@ -816,10 +829,11 @@ timing, the layout, the power grid and IR drop, and DRC and LVS.
    * - Modes
      - ``func`` (the main mode) and ``shift``, each with its own constraints
    * - Corners
-     - Setup and hold at SS and FF, power and IR drop at TT
+     - Setup and hold at SS, TT and FF. Power and IR drop at TT
    * - Goals
      - ``bench_row_cycles_k7`` at most 420 and ``bench_row_cycles_k31`` at
-       most 4,400. ``die_area_um2`` joins at RTL freeze
+       most 4,400. Since RTL freeze, ``die_area_um2`` at most 29,392, the
+       outline of placement run 6
    * - Size
      - A ceiling of 100,000 cells (the specification's), which the
        synthesized netlist may exceed by half
@@ -829,8 +843,10 @@ timing, the layout, the power grid and IR drop, and DRC and LVS.
    * - Open items
      - Each miss stands in ``signoff/pending`` with its figure
 
-CI runs ``signoff run --only lock,design,bench`` with mutants, the flow
-through global placement, ``signoff run --early`` on the placed database and
-the floorplan check. ``make signoff`` rebuilds the block from a clean checkout
+CI runs ``signoff run --only lock,design,bench,coverage,mutants`` and the
+flow through detailed placement. It runs the flow, floorplan and depth checks
+with their bad cases, and ``signoff run --early`` on the placed database. It
+also runs the four-state reset simulation on the RTL and the LEF keep-out
+check, each with its bad case. ``make signoff`` rebuilds the block from a clean checkout
 to GDS and runs the command and the project's scripts. The block is signed
 off when one such run gives SIGNOFF PASS and the scripts pass.

@@ -6,13 +6,19 @@ ROUTED_SPEF ?= $(if $(filter %/6_final.odb,$(ROUTED)),$(RESULTS)/6_final.spef)
 FINAL_NETLIST ?= $(RESULTS)/6_final.v
 SCAN_CHAINS ?= $(RESULTS)/scan_chains.txt
 
-ABSTRACT_CORNERS := abstract-WC abstract-TC abstract-BC
-CLOCK_CORNERS := check-clock-WC check-clock-BC
+VIEWS := $(FLOW_BUILD)/views
+VIEWS_SDC := constraints/bellbird_dwc.views.sdc
+HANDOFF := $(FLOW_BUILD)/handoff
+VIEW_CORNERS := views-WC views-TC views-BC
+HANDOFF_SDC := handoff-sdc-func handoff-sdc-shift
+CLOCK_CORNERS := check-clock-WC check-clock-TC check-clock-BC
+LIBERTY_CORNERS := check-liberty-WC check-liberty-TC check-liberty-BC
 OWN_CHECKS := $(CLOCK_CORNERS) check-clock-bad check-routed check-routed-bad \
+    $(LIBERTY_CORNERS) check-liberty-bad \
     reset-xcheck reset-xcheck-bad reset-xcheck-netlist reset-xcheck-netlist-bad scan-shift scan-shift-bad
-SIGNOFF_STEPS := $(ABSTRACT_CORNERS) lef-keepout signoff-run $(OWN_CHECKS)
+SIGNOFF_STEPS := $(VIEW_CORNERS) lef-keepout handoff signoff-run $(OWN_CHECKS)
 
-.PHONY: signoff signoff-scripts signoff-run lef-keepout $(ABSTRACT_CORNERS) $(OWN_CHECKS)
+.PHONY: signoff signoff-scripts signoff-run lef-keepout handoff $(VIEW_CORNERS) $(HANDOFF_SDC) $(OWN_CHECKS)
 
 # Print each step's outcome from its marker, and fail when one is missing
 define summary
@@ -44,15 +50,41 @@ signoff-scripts:
 	$(call summary,signoff-scripts,$(OWN_CHECKS))
 
 # views
-# Write each corner's views in a session of its own. With several corners
-# loaded, the fast model takes the slow corner's clock-to-output.
-$(ABSTRACT_CORNERS): abstract-%:
-	@mkdir -p $(CHECKS)
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS=$* $*_LIB_FILES='$$($*_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
-	    do-generate_abstract
+# Each corner's Liberty views are written in a session of their own: with
+# several corners loaded, the fast model takes the slow corner's
+# clock-to-output. bellbird_dwc_C.lib holds the latest clock-to-output
+# arrivals and bellbird_dwc_C_min.lib the earliest; flow/write_views.tcl
+# says why. The WC session writes the LEF abstract.
+$(VIEW_CORNERS): views-%:
+	@mkdir -p $(CHECKS) $(VIEWS)
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl CORNER=$* \
+	    RUN_LOG_NAME_STEM=write_views_$* ROUTED_ODB=$(abspath $(ROUTED)) ROUTED_SPEF=$(abspath $(ROUTED_SPEF)) \
+	    VIEWS_SDC=$(CURDIR)/$(VIEWS_SDC) VIEW_BASE=$(VIEWS)/bellbird_dwc_$*_opensta.lib \
+	    VIEW_TABLE=$(VIEWS)/bellbird_dwc_$*_outputs.tsv \
+	    VIEW_LIB=$(RESULTS)/bellbird_dwc_$*.lib VIEW_MIN_LIB=$(RESULTS)/bellbird_dwc_$*_min.lib \
+	    $(if $(filter WC,$*),LEF_OUT=$(RESULTS)/bellbird_dwc.lef)
 	@touch $(CHECKS)/$@.passed
 
-lef-keepout: $(ABSTRACT_CORNERS)
+# the block's mode constraints, written out with their port budgets resolved
+$(HANDOFF_SDC): handoff-sdc-%:
+	@mkdir -p $(HANDOFF)
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/write_sdc.tcl CORNER=WC \
+	    RUN_LOG_NAME_STEM=write_sdc_$* ROUTED_ODB=$(abspath $(ROUTED)) ROUTED_SPEF=$(abspath $(ROUTED_SPEF)) \
+	    MODE_SDC=$(CURDIR)/constraints/bellbird_dwc.$*.sdc SDC_OUT=$(HANDOFF)/bellbird_dwc.$*.sdc
+
+# hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC and scan chain order
+handoff: $(VIEW_CORNERS) lef-keepout $(HANDOFF_SDC)
+	@mkdir -p $(HANDOFF) $(CHECKS)
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/bellbird_dwc.gds
+	cp $(RESULTS)/bellbird_dwc_keepout.lef $(HANDOFF)/bellbird_dwc.lef
+	cp $(foreach corner,WC TC BC,$(RESULTS)/bellbird_dwc_$(corner).lib $(RESULTS)/bellbird_dwc_$(corner)_min.lib) $(HANDOFF)/
+	cp $(FINAL_NETLIST) $(HANDOFF)/bellbird_dwc.v
+	cp $(ROUTED_SPEF) $(HANDOFF)/bellbird_dwc.spef
+	cp $(SCAN_CHAINS) $(HANDOFF)/bellbird_dwc.scan_chains.txt
+	@ls -l $(HANDOFF)
+	@touch $(CHECKS)/$@.passed
+
+lef-keepout: views-WC
 	@mkdir -p $(TESTS)
 	python3 scripts/lef_keepout.py $(RESULTS)/bellbird_dwc.lef $(RESULTS)/bellbird_dwc_keepout.lef
 	python3 scripts/check_lef_keepout.py $(RESULTS)/bellbird_dwc_keepout.lef
@@ -90,6 +122,34 @@ check-clock-bad:
 	grep -q "^FAIL slvt_share" $(TESTS)/clock_bad_vt.log
 	@grep -h "^FAIL\|check_clock:" $(TESTS)/clock_bad_skew.log $(TESTS)/clock_bad_vt.log
 	@echo "check-clock-bad: check_clock failed on both broken copies, as it must"
+	@touch $(CHECKS)/$@.passed
+
+# Liberty views against the block's own timing
+# Each corner times the block and then the model inside a wrapper with the
+# same ports, each in a session of its own, and compares.
+CHECK_LIBERTY = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/scripts/check_liberty.tcl \
+    VIEWS_SDC=$(CURDIR)/$(VIEWS_SDC) VIEW_LEF=$(RESULTS)/bellbird_dwc.lef
+
+$(LIBERTY_CORNERS): check-liberty-%: views-% views-WC
+	@mkdir -p $(CHECKS) $(TESTS)
+	$(CHECK_LIBERTY) CORNER=$* LIBERTY_SIDE=block RUN_LOG_NAME_STEM=check_liberty_block_$* \
+	    ROUTED_ODB=$(abspath $(ROUTED)) ROUTED_SPEF=$(abspath $(ROUTED_SPEF)) \
+	    VIEW_LIB=$(RESULTS)/bellbird_dwc_$*.lib TABLE=$(TESTS)/liberty_block_$*.tsv WRAPPER=$(TESTS)/liberty_wrapper_$*.v
+	$(CHECK_LIBERTY) CORNER=$* LIBERTY_SIDE=model RUN_LOG_NAME_STEM=check_liberty_$* \
+	    VIEW_LIB=$(RESULTS)/bellbird_dwc_$*.lib VIEW_MIN_LIB=$(RESULTS)/bellbird_dwc_$*_min.lib \
+	    TABLE=$(TESTS)/liberty_block_$*.tsv WRAPPER=$(TESTS)/liberty_wrapper_$*.v
+	@touch $(CHECKS)/$@.passed
+
+# The bad case moves one setup arc of the slow model by 8 ps.
+check-liberty-bad: check-liberty-WC
+	@mkdir -p $(CHECKS) $(TESTS)
+	python3 tests/cases/liberty_bad.py $(RESULTS)/bellbird_dwc_WC.lib $(TESTS)/liberty_bad_WC.lib
+	! $(CHECK_LIBERTY) CORNER=WC LIBERTY_SIDE=model RUN_LOG_NAME_STEM=check_liberty_bad \
+	    VIEW_LIB=$(TESTS)/liberty_bad_WC.lib VIEW_MIN_LIB=$(RESULTS)/bellbird_dwc_WC_min.lib \
+	    TABLE=$(TESTS)/liberty_block_WC.tsv WRAPPER=$(TESTS)/liberty_wrapper_WC.v > $(TESTS)/liberty_bad.log
+	grep -q "^FAIL setup WC" $(TESTS)/liberty_bad.log
+	@grep "^FAIL\|check_liberty:" $(TESTS)/liberty_bad.log
+	@echo "check-liberty-bad: check_liberty failed on the moved arc, as it must"
 	@touch $(CHECKS)/$@.passed
 
 # utilization and pin tracks

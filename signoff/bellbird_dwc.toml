@@ -56,3 +56,12 @@ reason = "holding registers that stay stable while the toggles cross"
 [[goal]]
 figure = "die_area_um2"
 max = 29392
+
+# hand-off views of run 7, compared with every rebuild
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/flow/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/bellbird_dwc.lef"
+built = "build/flow/handoff/bellbird_dwc.lef"

@@ -19,12 +19,12 @@ Run 7 took the design from RTL to GDS. On its routed database,
 `signoff run signoff/bellbird_dwc.toml --record` gave SIGNOFF PASS with
 every check in both modes at every corner, and the project's own checks of
 the routed database passed, each after failing on its bad case (First
-sign-off run, `runs/signoff_run1.rst`). The design is **not signed off**
-yet, for two reasons. The run was made in a working build folder in which
-every stage was rebuilt from the committed files, and `make signoff` has not
-yet run from a fresh clone. The script that compares the Liberty views'
-arcs with the block's own timing (exit criterion 3) does not exist yet, and
-stands in `signoff/pending`.
+sign-off run, `runs/signoff_run1.rst`). Every arc of run 7's Liberty models
+at SS, TT and FF agrees with the block's own timing within 3.94 ps, against
+the specification's 5 ps (Timing views of run 7, `runs/views_run7.rst`), and
+`views/` keeps those views for comparison with every rebuild. The design is
+**not signed off** yet, because `make signoff` has not yet passed from a
+fresh clone.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -33,8 +33,8 @@ stands in `signoff/pending`.
 | Setup slack at SS, extracted, 5% OCV, 30 ps uncertainty | 0 or more | +13.9 ps (`func`) | run 7, sign-off |
 | Hold slack at FF, extracted | 0 or more | +3.6 ps | run 7, sign-off |
 | Setup WNS at SS after placement | about -50 ps or better | -10.4 ps (TNS -111.6 ps) | run 7 |
-| Insertion delay of `clk`, SS / FF | at most 350 ps | 293.5 ps / 204.0 ps | run 7, `make check-clock-WC`, `check-clock-BC` |
-| Skew of `clk`, SS / FF | at most 80 ps | 73.8 ps / 61.1 ps | run 7, same |
+| Insertion delay of `clk`, SS / TT / FF | at most 350 ps | 293.5 ps / 233.2 ps / 204.0 ps | run 7, `make check-clock-WC`, `check-clock-TC`, `check-clock-BC` |
+| Skew of `clk`, SS / TT / FF | at most 80 ps | 73.8 ps / 64.5 ps / 61.1 ps | run 7, same |
 | SLVT share of standard cells | at most 32% | 2.0% | run 7, same |
 | Starting utilization | 54% | 54.01% | run 7, `make check-floorplan` |
 | Outline aspect (width / height) | about 1.3 | 195.050 x 150.685 um, 1.294 | run 7 |
@@ -43,6 +43,7 @@ stands in `signoff/pending`.
 | Static IR drop at TT with the workload's activity (estimate) | at most 3% | 0.52% VDD, 0.66% VSS | run 7, sign-off |
 | Power at TT, workload (estimate) | | 79.3 mW, 47.5 mW of it in the SRAMs | run 7, sign-off |
 | Result pins on the tracks of their activation pins | every pin | 34 of 34 | run 7, `make check-routed` |
+| Liberty arcs against the block's own timing, SS / TT / FF | within 5 ps | 3.94 ps / 3.54 ps / 3.60 ps worst | run 7, `make check-liberty-WC`, `-TC`, `-BC` |
 | DRC and routing | no marker beyond a stock block's | 0 violations | run 7, sign-off |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93%, 95% | `signoff run --only mutants` after the fifth group of `test=groups` |
 | Line and branch coverage | 90% | 100%, 99.4% | run 7, sign-off |
@@ -71,7 +72,8 @@ detailed route, which needs about 27 GB of memory.
 | `scripts/ci.sh` | The test command: runs everything that CI runs and ends with a count of passed and failed steps |
 | `make flow` | Synthesis, floorplan and placement, with the flow checks and reports |
 | `make final` | The clock tree, routing, the final database and the GDS, after `make place` |
-| `make signoff` | Rebuilds everything to GDS, writes the LEF and Liberty views, runs `signoff run signoff/bellbird_dwc.toml` and every own check with its failing case, and fails when any own check fails |
+| `make signoff` | Rebuilds everything to GDS, writes the hand-off views, runs `signoff run signoff/bellbird_dwc.toml` and every own check with its failing case, and fails when any own check fails |
+| `make handoff` | Writes GDS, LEF, the Liberty models (a max and a min file at each of SS, TT and FF), netlist, SPEF, both mode SDCs and the scan chain order into `build/flow/handoff`, after `make final` |
 | `make signoff-scripts` | The own checks alone, on the results that exist |
 | `signoff run signoff/bellbird_dwc.toml --only lock,design,bench` | The testbench on the RTL |
 | `python3 model/gen_cases.py` | Regenerates the test cases in `tests/cases/` |
@@ -95,8 +97,12 @@ detailed route, which needs about 27 GB of memory.
   only the handshake outputs.
 - Hold at FF closes with only 3.6 ps to spare, and the skew of `clk` at SS
   is 73.8 ps against the specification's 80 ps.
-- The comparison of the Liberty models' arcs with the block's own timing
-  (exit criterion 3, second half) has no script yet.
+- The Liberty models' setup and hold arcs are single values taken with
+  sharp edges at the inputs, and the Liberty check compares at sharp edges
+  only. Their output tables end at 69.12 fF.
+- Each scan chain ends on a buffer near its last flip-flop, so a few
+  `scan_out` pins see a long wire. `scan_out[14]` has 22.9 fF of its own
+  wire and a slew of 208 ps at SS with no load (`runs/views_run7.rst`).
 
 ## Documents
 
@@ -105,3 +111,4 @@ detailed route, which needs about 27 GB of memory.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/integration.rst`: notes for the NPU integrator.
 - `runs/`: the run table and a record of each run that decided something.
+- `views/`: the hand-off Liberty models and LEF abstract of run 7.
