@@ -50,14 +50,19 @@ only the latest clock-to-output arrival, also for hold, so each output's arcs
 are written again from the block's timing at every load of the table, with
 the latest arrivals in the first file and the earliest in the ``_min`` file.
 Those tables include the block's own wire to the pin, so an output pin's
-capacitance is zero and your load at the pin indexes the table. A check
+capacitance is zero and your load at the pin indexes the table. The tables
+end at 69.12 fF, which each output pin carries as its ``max_capacitance``,
+since the output buffers' own tables end at 92.16 fF and the longest output
+wire takes 22.9 fF of that. A check
 compares every arc of each model with the block's own timing at its corner,
 at each load of the table and midway between each two, and passes within
-5 ps (exit criterion 3).
+5 ps, as the specification's exit criterion 3 asks.
 
 The models take the ports with sharp edges and no load, and carry no OCV
 derate and no clock uncertainty, so apply your own. The setup and hold arcs
-are single values, which do not follow the slew at an input pin. The clock
+are single values, which do not follow the slew at an input pin. At SS, a
+slew of 20 ps at every pin moved the block's own setup and hold slack by at
+most 3.4 ps. The clock
 tree arcs give the latest and earliest arrival of the rising edge at the
 block's registers and SRAMs. Paths through the SRAMs rest on their
 typical-only views, so the arcs that cross an SRAM are estimates.
@@ -66,9 +71,9 @@ Placement
 ---------
 
 The outline is 195.050 um wide and 150.685 um tall (29,391 um2), fixed at
-RTL freeze from placement run 6. The views are drawn for R0, with the activation and kernel
-pins on the west edge, the result pins on the east edge and the keep-out in
-the northeast corner. A mirrored copy moves the pins and the keep-out with it,
+RTL freeze from placement run 6. The views are drawn for R0, with the
+activation and kernel pins on the west edge, the result pins on the east edge
+and the keep-out in the northeast corner. A mirrored copy moves the pins and the keep-out with it,
 so your tracks and the sensor must follow.
 
 The result pins follow the activation pins one for one, so a bus track that

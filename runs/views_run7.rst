@@ -82,7 +82,10 @@ What the check does not cover
 
 The models take the ports with sharp edges. Their setup and hold arcs are
 single values, so the block's own timing at a real input slew differs from
-them, and the check compares at sharp edges only. Loads above 69.12 fF are
+them, and the check compares at sharp edges only. In one probe at SS, not a
+project check, a slew of 20 ps at every input and clock pin moved the
+block's setup slack from an input by at most 3.1 ps (``act_data[23]``) and
+its hold slack by at most 3.4 ps (``scan_in[1]``). Loads above 69.12 fF are
 outside the tables. Paths through the SRAMs rest on their typical-only views.
 
 Clock tree at TT
