@@ -15,16 +15,16 @@ edge and the eight line banks stand on the south edge.
 
 ## Status
 
-Run 7 took the design from RTL to GDS. On its routed database,
-`signoff run signoff/bellbird_dwc.toml --record` gave SIGNOFF PASS with
-every check in both modes at every corner, and the project's own checks of
-the routed database passed, each after failing on its bad case (First
-sign-off run, `runs/signoff_run1.rst`). Every arc of run 7's Liberty models
-at SS, TT and FF agrees with the block's own timing within 3.94 ps, against
-the specification's 5 ps (Timing views of run 7, `runs/views_run7.rst`), and
-`views/` keeps those views for comparison with every rebuild. The design is
-**not signed off** yet, because `make signoff` has not yet passed from a
-fresh clone.
+The block is signed off. `make signoff` rebuilt it in a fresh clone with an
+empty build folder, from the RTL to the GDS, and gave SIGNOFF PASS with every
+check in both modes at every corner, and all 22 of its own steps passed,
+each own check after failing on its bad case (Sign-off from a fresh clone,
+`runs/signoff_run2.rst`). The rebuilt design equals run 7, and its views
+equal those in `views/`. The build ran at commit ac84b82, and the sign-off
+steps at commit 2e15de1, which changes only those steps, the views and the
+documents. Every arc of the Liberty models at SS, TT and FF agrees with the
+block's own timing within 3.94 ps, against the specification's 5 ps (Timing
+views of run 7, `runs/views_run7.rst`). `signoff/pending` is empty.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -45,7 +45,7 @@ fresh clone.
 | Result pins on the tracks of their activation pins | every pin | 34 of 34 | run 7, `make check-routed` |
 | Liberty arcs against the block's own timing, SS / TT / FF | within 5 ps | 3.94 ps / 3.54 ps / 3.60 ps worst | run 7, `make check-liberty-WC`, `-TC`, `-BC` |
 | DRC and routing | no marker beyond a stock block's | 0 violations | run 7, sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93%, 95% | `signoff run --only mutants` after the fifth group of `test=groups` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% | fresh clone, sign-off |
 | Line and branch coverage | 90% | 100%, 99.4% | run 7, sign-off |
 
 Figures that include the SRAMs rest on their typical-only views and are
