@@ -46,6 +46,13 @@ working checkout the same command's ``lock`` check passes. The mutant check
 caught 93.3% of the mutants, with 95% in control, after the fifth group of
 ``test=groups``. The other figures equal those of the first sign-off run.
 
+In the working checkout, whose build equals the clone's,
+``signoff run signoff/bellbird_dwc.toml --release`` applied the release bars
+and compared the locked limits too::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    SIGNOFF PASS bellbird_dwc: 30 passed; not applicable: frozen, antenna, levels, faults
+
 Own checks
 ----------
 
