@@ -58,6 +58,9 @@ step cases-regenerate python3 model/gen_cases.py --check
 step reset-xcheck scripts/reset_xcheck.sh rtl
 must_fail reset-xcheck-bad scripts/reset_xcheck.sh rtl --patch tests/cases/reset_xcheck_lost_reset.patch
 
+# mutant proofs, each with its failing case
+step prove-mutants scripts/prove_mutants.sh
+
 # LEF keep-out check
 must_fail lef-keepout-bad python3 scripts/check_lef_keepout.py tests/cases/lef_keepout_bad.lef
 step lef-keepout-cut bash -c "python3 scripts/lef_keepout.py tests/cases/lef_keepout_bad.lef build/ci/cut.lef && python3 scripts/check_lef_keepout.py build/ci/cut.lef"

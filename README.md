@@ -81,14 +81,20 @@ detailed route, which needs about 27 GB of memory.
 ## Known weaknesses
 
 - Three of the 30 mutants drawn from the RTL survive the bench (8, 27 and
-  93). Each was traced by hand and found unable to change a port. Mutant 8
-  writes channel 3's half-1 shift early, into a half that no frame reads
-  until the whole descriptor has been written again. Mutant 27 reloads the
-  requantizer's descriptor select on every cycle with the value that the
-  design loads in the only cycles where it is read. Mutant 93 adds a wait
-  on a condition that cannot turn false within a row. No formal proof was
-  run, and the command counts all three as survivors. The design and the
-  mutant draw are left as they are.
+  93), and the command counts all three as survivors. `scripts/prove_mutants.sh`,
+  which CI runs, proves two of them harmless by k-induction, and each proof
+  fails on a mutation that does change the outputs. Mutant 93 adds a wait on
+  a condition that cannot turn false within a row. Its proof compares every
+  output of the sequencer alone with z3, from a common value in each
+  register that reset leaves alone. Mutant 27 reloads the requantizer's
+  descriptor select on every cycle with the value that the design loads in
+  the only cycles where it is read. Its proof compares the requantizer's
+  results while `out_valid` is high, with the MAC array's sums free, and
+  only Yices decided it (z3 and ABC's pdr did not finish). Mutant 8 writes
+  channel 3's half-1 shift early, into a half that no frame reads until the
+  whole descriptor has been written again. It was traced by hand in the
+  mutated netlist and has no proof. The design and the mutant draw are left
+  as they are.
 - The SRAM views are typical only, so every timing, power and drop figure
   that includes the SRAMs is an estimate.
 - In the final netlist, 11 of the 16 scan chains end on data flops that no
