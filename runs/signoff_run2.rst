@@ -1,20 +1,28 @@
 Sign-off from a fresh clone
 ===========================
 
-``make signoff`` ran in a fresh clone of the repository with an empty build
-folder, on eight threads. It ran in two parts.
+``make signoff`` ran twice in a fresh clone of the repository with an empty
+build folder, on eight threads.
 
-#. At commit ac84b82 it rebuilt the design from the RTL to the final
-   database and the GDS in 95 minutes, 63 of them in detailed routing at a
-   peak of 26.8 GB. That commit's sign-off steps still wrote the views with
-   the flow's own abstract step, so the run was stopped as those steps began.
-#. The clone then moved to commit 2e15de1, which changes only the sign-off
-   steps, the views and the documents, and ``make signoff`` ran again. Every
-   stage stamp matched, so nothing was rebuilt, and every sign-off step ran
-   in 56 minutes.
+#. In a clone of commit 861f18c, one ``make signoff`` took 154 minutes. It
+   rebuilt the design from the RTL to the GDS in 94 minutes, 62 of them in
+   detailed routing at a peak of 26.4 GB, and then ran every sign-off step
+   in 60 minutes. The sign-off command gave SIGNOFF PASS, and 0 of the 22
+   steps failed.
+#. An earlier clone of commit ac84b82 rebuilt the design in 95 minutes, 63
+   of them in detailed routing at a peak of 26.8 GB. That commit's sign-off
+   steps still wrote the views with the flow's own abstract step, so the
+   run was stopped as those steps began. The clone then moved to commit
+   2e15de1, which changes only the sign-off steps, the views and the
+   documents. ``make signoff`` ran again, every stage stamp matched, so
+   nothing was rebuilt, and every sign-off step ran in 56 minutes with the
+   same outcome.
 
-The rebuilt design equals run 7. Its final netlist and DEF are identical
-to those of run 7's working build folder, its SPEF differs only in the date
+The lines below are from the second of these, and the first gave the same
+verdict, figures and own-check lines.
+
+Both rebuilt designs equal run 7. Their final netlists and DEFs are identical
+to those of run 7's working build folder, their SPEFs differ only in the date
 line, and the flow's metrics of detailed placement, global and detailed
 routing and the final report are equal.
 

@@ -15,14 +15,14 @@ edge and the eight line banks stand on the south edge.
 
 ## Status
 
-The block is signed off. `make signoff` rebuilt it in a fresh clone with an
-empty build folder, from the RTL to the GDS, and gave SIGNOFF PASS with every
-check in both modes at every corner, and all 22 of its own steps passed,
-each own check after failing on its bad case (Sign-off from a fresh clone,
-`runs/signoff_run2.rst`). The rebuilt design equals run 7, and its views
-equal those in `views/`. The build ran at commit ac84b82, and the sign-off
-steps at commit 2e15de1, which changes only those steps, the views and the
-documents. Every arc of the Liberty models at SS, TT and FF agrees with the
+The block is signed off. In a fresh clone of commit 861f18c with an empty
+build folder, one `make signoff` rebuilt it from the RTL to the GDS in
+154 minutes and gave SIGNOFF PASS with every check in both modes at every
+corner, and all 22 of its own steps passed, each own check after failing on
+its bad case (Sign-off from a fresh clone, `runs/signoff_run2.rst`). The
+rebuilt design equals run 7, and its views equal those in `views/`. Later
+commits change only documents, records and CI steps that run no flow stage.
+Every arc of the Liberty models at SS, TT and FF agrees with the
 block's own timing within 3.94 ps, against the specification's 5 ps (Timing
 views of run 7, `runs/views_run7.rst`). `signoff/pending` is empty.
 
