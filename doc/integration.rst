@@ -184,4 +184,6 @@ In the final netlist of run 7, each ``clk`` chain holds 544 or 545
 flip-flops and the ``reg_clk`` chain holds 74. ``bellbird_dwc.scan_chains.txt``
 gives the order of each release. Each chain ends on a buffer that drives its
 ``scan_out`` pin from near the chain's last flip-flop, so some ``scan_out``
-pins see a long wire. The models give their slews at your load.
+pins see a long wire. The models give their slews at your load. At SS,
+``scan_out[14]`` reaches about 364 ps into 10 fF, over the kit's 320 ps, so
+keep its load small or buffer it next to the pin.

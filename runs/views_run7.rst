@@ -88,6 +88,15 @@ block's setup slack from an input by at most 3.1 ps (``act_data[23]``) and
 its hold slack by at most 3.4 ps (``scan_in[1]``). Loads above 69.12 fF are
 outside the tables. Paths through the SRAMs rest on their typical-only views.
 
+Output slews
+------------
+
+The SS model's tables show one output over the kit's 320 ps limit at the
+specification's port load of 10 fF. Interpolated between 5.76 and
+11.52 fF, ``scan_out[14]`` reaches 363.6 ps rising and 332.2 ps falling,
+and the next is ``scan_out[13]`` at 273.7 ps. ``scan_out[14]`` has 22.9 fF
+of its own wire from the chain's end buffer to the pin.
+
 Clock tree at TT
 ----------------
 

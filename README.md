@@ -62,10 +62,10 @@ review finding or a failing test.
 
 The tools the project needs are the installed `signoff` command (the sign-off
 checks), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys, Verilator,
-Icarus Verilog and Python 3 with NumPy. `build/` holds every result and can be
+Icarus Verilog, SymbiYosys with z3 and Yices, and Python 3 with NumPy. `build/` holds every result and can be
 a link to a cache folder. On eight threads, `make signoff` from a fresh
-clone takes about two and a half hours, most of it in the 70-minute
-detailed route, which needs about 27 GB of memory.
+clone takes about two and a half hours, an hour of it in detailed routing,
+which needs about 27 GB of memory.
 
 | Command | What it does |
 |---|---|
@@ -108,7 +108,12 @@ detailed route, which needs about 27 GB of memory.
   only. Their output tables end at 69.12 fF.
 - Each scan chain ends on a buffer near its last flip-flop, so a few
   `scan_out` pins see a long wire. `scan_out[14]` has 22.9 fF of its own
-  wire and a slew of 208 ps at SS with no load (`runs/views_run7.rst`).
+  wire, and in the SS model its rising slew is 307.6 ps at 5.76 fF and
+  383.6 ps at 11.52 fF. At the specification's port load of 10 fF that is
+  about 364 ps, over the kit's 320 ps limit for the pin that receives it.
+  No other output exceeds 274 ps there. Sign-off's electrical check, which
+  judges the block's own cell pins, passed. A buffer near the pin, placed by
+  an ECO on the routed database, would cure it, and has not been made.
 
 ## Documents
 
