@@ -38,6 +38,7 @@ flow: place check-flow check-flow-bad check-floorplan check-floorplan-bad check-
 # stage inputs
 # Each stamp holds a hash of its stage's inputs and is rewritten only when
 # the hash changes, so a stage reruns on changed content, never on dates.
+# The flow's own SDC sources the mode file, so every stage counts both.
 define stamp
 	@mkdir -p $(STAMPS)
 	@{ echo "$(2)"; cat $(1); } | sha256sum > $@.new
@@ -48,10 +49,10 @@ $(STAMPS)/synth.inputs: FORCE
 	$(call stamp,design.json $(RTL) $(CONSTRAINTS) flow/config.mk,H=$(H) $(SYNTH_DONT_USE))
 
 $(STAMPS)/floorplan.inputs: $(RESULTS)/1_synth.odb FORCE
-	$(call stamp,$(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc $(RESULTS)/1_2_yosys.v flow/config.mk $(FLOORPLAN_HOOKS),H=$(H) $(DONT_USE))
+	$(call stamp,$(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc $(RESULTS)/1_2_yosys.v flow/config.mk $(FLOORPLAN_HOOKS) $(CONSTRAINTS),H=$(H) $(DONT_USE))
 
 $(STAMPS)/place.inputs: $(RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/supplies.tcl,H=$(H) $(DONT_USE))
+	$(call stamp,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/supplies.tcl $(CONSTRAINTS),H=$(H) $(DONT_USE))
 
 # synthesis
 # OpenSTA's Verilog reader rejects signed ports, which Yosys writes for

@@ -17,6 +17,10 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Hold each output to the kit's input transition limit, so that the cell
+# that receives it in the NPU stays inside its tables at the port load.
+set_max_transition 320 [all_outputs]
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

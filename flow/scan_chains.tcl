@@ -108,7 +108,20 @@ proc free_output {block bterm} {
     }
 }
 
-# Stitch each chain between its ports, with a buffer at each end
+# Find the core site just inside a port's pin
+proc inside_pin {block bterm} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1000)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - 270)}]
+    return [list $x $y]
+}
+
+# Stitch each chain between its ports, with a buffer at each port. A buffer
+# at the pin keeps the port's own wire short, so the port's transition and
+# capacitance are the buffer's. Timing repair buffers the long net inside.
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set flops [lindex $chains $chain]
@@ -124,7 +137,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     [$head findITerm A] connect $in_net
     set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
     [$head findITerm Y] connect $previous
-    lassign [lindex $flops 0] inst x y
+    lassign [inside_pin $block $scan_in] x y
     $head setLocation $x $y
     $head setPlacementStatus PLACED
 
@@ -143,7 +156,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set out_net [odb::dbNet_create $block "scan_out_$chain"]
     [$tail findITerm Y] connect $out_net
     $scan_out connect $out_net
-    lassign [lindex $flops end] inst x y
+    lassign [inside_pin $block $scan_out] x y
     $tail setLocation $x $y
     $tail setPlacementStatus PLACED
 

@@ -13,12 +13,13 @@ VIEW_CORNERS := views-WC views-TC views-BC
 HANDOFF_SDC := handoff-sdc-func handoff-sdc-shift
 CLOCK_CORNERS := check-clock-WC check-clock-TC check-clock-BC
 LIBERTY_CORNERS := check-liberty-WC check-liberty-TC check-liberty-BC
+PORT_CORNERS := report-ports-WC report-ports-TC report-ports-BC
 OWN_CHECKS := $(CLOCK_CORNERS) check-clock-bad check-routed check-routed-bad \
     $(LIBERTY_CORNERS) check-liberty-bad \
     reset-xcheck reset-xcheck-bad reset-xcheck-netlist reset-xcheck-netlist-bad scan-shift scan-shift-bad
-SIGNOFF_STEPS := $(VIEW_CORNERS) lef-keepout handoff signoff-run $(OWN_CHECKS)
+SIGNOFF_STEPS := $(VIEW_CORNERS) lef-keepout handoff signoff-run $(PORT_CORNERS) $(OWN_CHECKS)
 
-.PHONY: signoff signoff-scripts signoff-run lef-keepout handoff $(VIEW_CORNERS) $(HANDOFF_SDC) $(OWN_CHECKS)
+.PHONY: signoff signoff-scripts signoff-run lef-keepout handoff $(VIEW_CORNERS) $(HANDOFF_SDC) $(PORT_CORNERS) $(OWN_CHECKS)
 
 # Print each step's outcome from its marker, and fail when one is missing
 define summary
@@ -97,6 +98,16 @@ lef-keepout: views-WC
 signoff-run:
 	@mkdir -p $(CHECKS)
 	signoff run signoff/bellbird_dwc.toml --out build/signoff | tee $(CHECKS)/signoff_run.log
+	@touch $(CHECKS)/$@.passed
+
+# port transitions and loads
+# A report for the integration notes. Sign-off's electrical check judges
+# the output transitions against the SDC's limit.
+$(PORT_CORNERS): report-ports-%:
+	@mkdir -p $(CHECKS) $(REPORTS)
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/report_ports.tcl CORNER=$* \
+	    RUN_LOG_NAME_STEM=report_ports_$* ROUTED_ODB=$(abspath $(ROUTED)) ROUTED_SPEF=$(abspath $(ROUTED_SPEF)) \
+	    MODE_SDC=$(CURDIR)/constraints/bellbird_dwc.func.sdc PORT_REPORT=$(abspath $(REPORTS))/ports_$*.tsv
 	@touch $(CHECKS)/$@.passed
 
 # clock tree and Vt

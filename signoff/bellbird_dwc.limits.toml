@@ -85,3 +85,8 @@ max = 420
 [[goal]]
 figure = "bench_row_cycles_k31"
 max = 4400
+
+# outline at RTL freeze: 195.050 x 150.685 um from 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 29392

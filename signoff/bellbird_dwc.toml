@@ -52,11 +52,6 @@ scheme = "qualified"
 from = ["u_reg_port.hold_we", "u_reg_port.hold_addr", "u_reg_port.hold_wdata", "u_reg_file.rdata"]
 reason = "holding registers that stay stable while the toggles cross"
 
-# outline at RTL freeze, 195.050 x 150.685 um from placement run 6
-[[goal]]
-figure = "die_area_um2"
-max = 29392
-
 # hand-off views of run 7, compared with every rebuild
 [[rebuilt]]
 committed = "views/*.lib"
