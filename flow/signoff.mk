@@ -14,12 +14,13 @@ HANDOFF_SDC := handoff-sdc-func handoff-sdc-shift
 CLOCK_CORNERS := check-clock-WC check-clock-TC check-clock-BC
 LIBERTY_CORNERS := check-liberty-WC check-liberty-TC check-liberty-BC
 PORT_CORNERS := report-ports-WC report-ports-TC report-ports-BC
+PATH_REPORTS := report-paths-func-WC-setup report-paths-func-BC-hold report-paths-shift-BC-hold
 OWN_CHECKS := $(CLOCK_CORNERS) check-clock-bad check-routed check-routed-bad \
     $(LIBERTY_CORNERS) check-liberty-bad \
     reset-xcheck reset-xcheck-bad reset-xcheck-netlist reset-xcheck-netlist-bad scan-shift scan-shift-bad
-SIGNOFF_STEPS := $(VIEW_CORNERS) lef-keepout handoff signoff-run $(PORT_CORNERS) $(OWN_CHECKS)
+SIGNOFF_STEPS := $(VIEW_CORNERS) lef-keepout handoff signoff-run $(PORT_CORNERS) report-cells $(PATH_REPORTS) $(OWN_CHECKS)
 
-.PHONY: signoff signoff-scripts signoff-run lef-keepout handoff $(VIEW_CORNERS) $(HANDOFF_SDC) $(PORT_CORNERS) $(OWN_CHECKS)
+.PHONY: signoff signoff-scripts signoff-run lef-keepout handoff $(VIEW_CORNERS) $(HANDOFF_SDC) $(PORT_CORNERS) report-cells $(PATH_REPORTS) $(OWN_CHECKS)
 
 # Print each step's outcome from its marker, and fail when one is missing
 define summary
@@ -108,6 +109,23 @@ $(PORT_CORNERS): report-ports-%:
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/report_ports.tcl CORNER=$* \
 	    RUN_LOG_NAME_STEM=report_ports_$* ROUTED_ODB=$(abspath $(ROUTED)) ROUTED_SPEF=$(abspath $(ROUTED_SPEF)) \
 	    MODE_SDC=$(CURDIR)/constraints/bellbird_dwc.func.sdc PORT_REPORT=$(abspath $(REPORTS))/ports_$*.tsv
+	@touch $(CHECKS)/$@.passed
+
+# cell counts by unit, hold buffers and the clk branches at FF
+report-cells:
+	@mkdir -p $(CHECKS) $(REPORTS)
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/report_cells.tcl CORNER=BC \
+	    RUN_LOG_NAME_STEM=report_cells ROUTED_ODB=$(abspath $(ROUTED)) ROUTED_SPEF=$(abspath $(ROUTED_SPEF)) \
+	    MODE_SDC=$(CURDIR)/constraints/bellbird_dwc.func.sdc CELL_REPORT=$(abspath $(REPORTS))/cells.tsv
+	@touch $(CHECKS)/$@.passed
+
+# worst paths, in sign-off's modes and corners
+$(PATH_REPORTS): report-paths-%:
+	@mkdir -p $(CHECKS) $(REPORTS)
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/report_paths.tcl \
+	    CORNER=$(word 2,$(subst -, ,$*)) PATH_CHECK=$(word 3,$(subst -, ,$*)) RUN_LOG_NAME_STEM=report_paths_$* \
+	    ROUTED_ODB=$(abspath $(ROUTED)) ROUTED_SPEF=$(abspath $(ROUTED_SPEF)) \
+	    MODE_SDC=$(CURDIR)/constraints/bellbird_dwc.$(word 1,$(subst -, ,$*)).sdc PATH_REPORT=$(abspath $(REPORTS))/paths_$*.rpt
 	@touch $(CHECKS)/$@.passed
 
 # clock tree and Vt

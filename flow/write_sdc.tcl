@@ -11,6 +11,10 @@ foreach library $::env(LIB_FILES) {
 }
 read_db $::env(ROUTED_ODB)
 read_spef $::env(ROUTED_SPEF)
+
+# Tell the SDC that the tree is built, so that each budget counts from the
+# register nearest the mean clock arrival, as in sign-off
+set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 write_sdc -no_timestamp $::env(SDC_OUT)
 puts "write_sdc: wrote $::env(SDC_OUT)"
