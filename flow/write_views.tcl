@@ -29,8 +29,8 @@ if {![regexp {variable_1\s*:\s*total_output_net_capacitance;\s*index_1\s*\(\s*"(
 set loads [lmap value [split $axis ,] {string trim $value}]
 
 # End the axis midway along its last step. Every output is driven by a
-# BUFx2, whose tables end at 92.16 fF in total, and an output's own wire
-# takes up to 23 fF of that, so the model stops at 69.12 fF and gives each
+# BUFx2, whose tables end at 92.16 fF in total. A quarter of that is left
+# for an output's own wire, so the model stops at 69.12 fF and gives each
 # output pin that load as its max_capacitance.
 set outputs [all_outputs]
 foreach port $outputs {

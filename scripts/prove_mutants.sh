@@ -4,15 +4,16 @@
 set -u
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
-build="$root/build/proofs"
+build="${1:-${PROOF_BUILD:-$root/build/proofs}}"
 proofs="$root/tests/proofs"
 cases="$root/tests/cases"
-limit="${PROOF_TIMEOUT:-1800}"
+limit="${PROOF_TIMEOUT:-300}"
 passed=0
 failed=0
+begin=$SECONDS
 
 # check the tools
-for tool in sby yosys yosys-abc z3 yices-smt2 patch timeout; do
+for tool in sby yosys yosys-abc z3 patch timeout; do
     if ! command -v "$tool" > /dev/null; then
         echo "FAIL  tool $tool is missing"
         echo "0 passed, 1 failed"
@@ -21,16 +22,25 @@ for tool in sby yosys yosys-abc z3 yices-smt2 patch timeout; do
 done
 
 mkdir -p "$build"
+build="$(cd "$build" && pwd)"
 
-# Apply a mutation to a copy of the RTL, in the folder that the .sby files name.
+# The .sby files name the mutated copies through this variable.
+export PROOF_SOURCE="$build/source"
+echo "proofs in $build, $limit s allowed for each"
+
+# Apply a mutation to a copy of the RTL.
 prepare() {
     local name="$1"
-    local target="$build/source/$name"
+    local target="$PROOF_SOURCE/$name"
 
     rm -rf "$target"
     mkdir -p "$target"
     cp -r "$root/rtl" "$target/"
-    patch -s -p1 -d "$target" < "$cases/$name.patch"
+
+    if ! patch -s -p1 -d "$target" < "$cases/$name.patch"; then
+        echo "FAIL  $name.patch does not apply"
+        failed=$((failed + 1))
+    fi
 }
 
 # Run one task of a proof and compare its verdict with the expected one.
@@ -73,7 +83,19 @@ prepare mutant_27_bad_lane_ignored
 run mac_array proof PASS
 run mac_array bad FAIL
 
-echo "$passed passed, $failed failed"
+# mutant 8, kernel loader
+prepare mutant_8_shift_early
+prepare mutant_8_bad_shift_beat3
+run kernel_loader proof PASS
+run kernel_loader bad FAIL
+
+# mutant 8, the requantizer's reads of a loaded half
+prepare mutant_8_bad_frame_unloaded
+run descriptor_read proof PASS
+run descriptor_read bad FAIL
+run descriptor_read bad_read FAIL
+
+echo "$passed passed, $failed failed in $((SECONDS - begin)) s"
 
 if [ "$failed" -ne 0 ]; then
     exit 1
