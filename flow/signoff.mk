@@ -56,15 +56,17 @@ signoff-scripts:
 # several corners loaded, the fast model takes the slow corner's
 # clock-to-output. bellbird_dwc_C.lib holds the latest clock-to-output
 # arrivals and bellbird_dwc_C_min.lib the earliest; flow/write_views.tcl
-# says why. The WC session writes the LEF abstract.
+# says why. The WC session writes the LEF abstract. The views stay out of
+# the results folder, where the GDS merge would read the abstract as a
+# second copy of the block.
 $(VIEW_CORNERS): views-%:
 	@mkdir -p $(CHECKS) $(VIEWS)
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl CORNER=$* \
 	    RUN_LOG_NAME_STEM=write_views_$* ROUTED_ODB=$(abspath $(ROUTED)) ROUTED_SPEF=$(abspath $(ROUTED_SPEF)) \
 	    VIEWS_SDC=$(CURDIR)/$(VIEWS_SDC) VIEW_BASE=$(VIEWS)/bellbird_dwc_$*_opensta.lib \
 	    VIEW_TABLE=$(VIEWS)/bellbird_dwc_$*_outputs.tsv \
-	    VIEW_LIB=$(RESULTS)/bellbird_dwc_$*.lib VIEW_MIN_LIB=$(RESULTS)/bellbird_dwc_$*_min.lib \
-	    $(if $(filter WC,$*),LEF_OUT=$(RESULTS)/bellbird_dwc.lef)
+	    VIEW_LIB=$(VIEWS)/bellbird_dwc_$*.lib VIEW_MIN_LIB=$(VIEWS)/bellbird_dwc_$*_min.lib \
+	    $(if $(filter WC,$*),LEF_OUT=$(VIEWS)/bellbird_dwc.lef)
 	@touch $(CHECKS)/$@.passed
 
 # the block's mode constraints, written out with their port budgets resolved
@@ -78,8 +80,8 @@ $(HANDOFF_SDC): handoff-sdc-%:
 handoff: $(VIEW_CORNERS) lef-keepout $(HANDOFF_SDC)
 	@mkdir -p $(HANDOFF) $(CHECKS)
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/bellbird_dwc.gds
-	cp $(RESULTS)/bellbird_dwc_keepout.lef $(HANDOFF)/bellbird_dwc.lef
-	cp $(foreach corner,WC TC BC,$(RESULTS)/bellbird_dwc_$(corner).lib $(RESULTS)/bellbird_dwc_$(corner)_min.lib) $(HANDOFF)/
+	cp $(VIEWS)/bellbird_dwc_keepout.lef $(HANDOFF)/bellbird_dwc.lef
+	cp $(foreach corner,WC TC BC,$(VIEWS)/bellbird_dwc_$(corner).lib $(VIEWS)/bellbird_dwc_$(corner)_min.lib) $(HANDOFF)/
 	cp $(FINAL_NETLIST) $(HANDOFF)/bellbird_dwc.v
 	cp $(ROUTED_SPEF) $(HANDOFF)/bellbird_dwc.spef
 	cp $(SCAN_CHAINS) $(HANDOFF)/bellbird_dwc.scan_chains.txt
@@ -88,8 +90,8 @@ handoff: $(VIEW_CORNERS) lef-keepout $(HANDOFF_SDC)
 
 lef-keepout: views-WC
 	@mkdir -p $(TESTS)
-	python3 scripts/lef_keepout.py $(RESULTS)/bellbird_dwc.lef $(RESULTS)/bellbird_dwc_keepout.lef
-	python3 scripts/check_lef_keepout.py $(RESULTS)/bellbird_dwc_keepout.lef
+	python3 scripts/lef_keepout.py $(VIEWS)/bellbird_dwc.lef $(VIEWS)/bellbird_dwc_keepout.lef
+	python3 scripts/check_lef_keepout.py $(VIEWS)/bellbird_dwc_keepout.lef
 	! python3 scripts/check_lef_keepout.py tests/cases/lef_keepout_bad.lef > $(TESTS)/lef_keepout_bad.log
 	grep -q "shapes overlap the sensor" $(TESTS)/lef_keepout_bad.log
 	@echo "lef-keepout: check_lef_keepout failed on the bad abstract, as it must"
@@ -157,24 +159,24 @@ check-clock-bad:
 # Each corner times the block and then the model inside a wrapper with the
 # same ports, each in a session of its own, and compares.
 CHECK_LIBERTY = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/scripts/check_liberty.tcl \
-    VIEWS_SDC=$(CURDIR)/$(VIEWS_SDC) VIEW_LEF=$(RESULTS)/bellbird_dwc.lef
+    VIEWS_SDC=$(CURDIR)/$(VIEWS_SDC) VIEW_LEF=$(VIEWS)/bellbird_dwc.lef
 
 $(LIBERTY_CORNERS): check-liberty-%: views-% views-WC
 	@mkdir -p $(CHECKS) $(TESTS)
 	$(CHECK_LIBERTY) CORNER=$* LIBERTY_SIDE=block RUN_LOG_NAME_STEM=check_liberty_block_$* \
 	    ROUTED_ODB=$(abspath $(ROUTED)) ROUTED_SPEF=$(abspath $(ROUTED_SPEF)) \
-	    VIEW_LIB=$(RESULTS)/bellbird_dwc_$*.lib TABLE=$(TESTS)/liberty_block_$*.tsv WRAPPER=$(TESTS)/liberty_wrapper_$*.v
+	    VIEW_LIB=$(VIEWS)/bellbird_dwc_$*.lib TABLE=$(TESTS)/liberty_block_$*.tsv WRAPPER=$(TESTS)/liberty_wrapper_$*.v
 	$(CHECK_LIBERTY) CORNER=$* LIBERTY_SIDE=model RUN_LOG_NAME_STEM=check_liberty_$* \
-	    VIEW_LIB=$(RESULTS)/bellbird_dwc_$*.lib VIEW_MIN_LIB=$(RESULTS)/bellbird_dwc_$*_min.lib \
+	    VIEW_LIB=$(VIEWS)/bellbird_dwc_$*.lib VIEW_MIN_LIB=$(VIEWS)/bellbird_dwc_$*_min.lib \
 	    TABLE=$(TESTS)/liberty_block_$*.tsv WRAPPER=$(TESTS)/liberty_wrapper_$*.v
 	@touch $(CHECKS)/$@.passed
 
 # The bad case moves one setup arc of the slow model by 8 ps.
 check-liberty-bad: check-liberty-WC
 	@mkdir -p $(CHECKS) $(TESTS)
-	python3 tests/cases/liberty_bad.py $(RESULTS)/bellbird_dwc_WC.lib $(TESTS)/liberty_bad_WC.lib
+	python3 tests/cases/liberty_bad.py $(VIEWS)/bellbird_dwc_WC.lib $(TESTS)/liberty_bad_WC.lib
 	! $(CHECK_LIBERTY) CORNER=WC LIBERTY_SIDE=model RUN_LOG_NAME_STEM=check_liberty_bad \
-	    VIEW_LIB=$(TESTS)/liberty_bad_WC.lib VIEW_MIN_LIB=$(RESULTS)/bellbird_dwc_WC_min.lib \
+	    VIEW_LIB=$(TESTS)/liberty_bad_WC.lib VIEW_MIN_LIB=$(VIEWS)/bellbird_dwc_WC_min.lib \
 	    TABLE=$(TESTS)/liberty_block_WC.tsv WRAPPER=$(TESTS)/liberty_wrapper_WC.v > $(TESTS)/liberty_bad.log
 	grep -q "^FAIL setup WC" $(TESTS)/liberty_bad.log
 	@grep "^FAIL\|check_liberty:" $(TESTS)/liberty_bad.log
