@@ -1,7 +1,7 @@
-# Bellbird-DWC views of run 7
+# Bellbird-DWC views of run 8
 
 These Liberty models and the LEF abstract are the hand-off views of routed
-run 7, kept so that every rebuild is compared with them. `make handoff`
+run 8, kept so that every rebuild is compared with them. `make handoff`
 writes them into `build/flow/handoff` (`flow/write_views.tcl` and
 `flow/liberty_views.py` for the Liberty models, `scripts/lef_keepout.py` for
 the LEF), and the sign-off check `rebuilt` compares each one here with the
