@@ -18,13 +18,14 @@ set_propagated_clock [all_clocks]
 read_spef $::env(ROUTED_SPEF)
 set fields {slew cap fanout}
 
-# Report the worst setup path and the worst paths between the clocks
+# Report the worst setup paths, and the worst between the registers of the
+# two clocks
 if {$::env(PATH_CHECK) eq "setup"} {
     report_checks -path_delay max -format full_clock_expanded -fields $fields -digits 1 \
         > $::env(PATH_REPORT)
-    report_checks -path_delay max -from [get_clocks reg_clk] -to [get_clocks clk] \
+    report_checks -path_delay max -from [all_registers -clock reg_clk] -to [all_registers -clock clk] \
         -format full_clock_expanded -fields $fields -digits 1 >> $::env(PATH_REPORT)
-    report_checks -path_delay max -from [get_clocks clk] -to [get_clocks reg_clk] \
+    report_checks -path_delay max -from [all_registers -clock clk] -to [all_registers -clock reg_clk] \
         -format full_clock_expanded -fields $fields -digits 1 >> $::env(PATH_REPORT)
 }
 
