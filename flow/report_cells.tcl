@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
         set unit top
     }
     dict incr units $unit
-    if {[regexp {^hold[0-9]+$} $name]} {
+    if {[regexp {(^|/)hold[0-9]+$} $name]} {
         dict incr kinds hold_buffer
     } else {
         dict incr kinds logic
@@ -67,7 +67,7 @@ proc hold_destination {inst} {
                 continue
             }
             set load [$iterm getInst]
-            if {[regexp {^hold[0-9]+$} [$load getName]]} {
+            if {[regexp {(^|/)hold[0-9]+$} [$load getName]]} {
                 set next $load
             } else {
                 lappend sinks $iterm
@@ -100,7 +100,7 @@ proc hold_destination {inst} {
 }
 set destinations [dict create]
 foreach inst [$block getInsts] {
-    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
         dict incr destinations [hold_destination $inst]
     }
 }
