@@ -14,7 +14,7 @@ HANDOFF_SDC := handoff-sdc-func handoff-sdc-shift
 CLOCK_CORNERS := check-clock-WC check-clock-TC check-clock-BC
 LIBERTY_CORNERS := check-liberty-WC check-liberty-TC check-liberty-BC
 PORT_CORNERS := report-ports-WC report-ports-TC report-ports-BC
-PATH_REPORTS := report-paths-func-WC-setup report-paths-func-BC-hold report-paths-shift-BC-hold
+PATH_REPORTS := report-paths-func-WC-setup report-paths-func-BC-hold
 OWN_CHECKS := $(CLOCK_CORNERS) check-clock-bad check-routed check-routed-bad \
     $(LIBERTY_CORNERS) check-liberty-bad \
     reset-xcheck reset-xcheck-bad reset-xcheck-netlist reset-xcheck-netlist-bad scan-shift scan-shift-bad
@@ -121,7 +121,10 @@ report-cells:
 	    MODE_SDC=$(CURDIR)/constraints/bellbird_dwc.func.sdc CELL_REPORT=$(abspath $(REPORTS))/cells.tsv
 	@touch $(CHECKS)/$@.passed
 
-# worst paths, in sign-off's modes and corners
+# worst paths in func, at sign-off's corners
+# Shift is left to sign-off's own reports. With test_mode at 1, OpenSTA
+# passes no clock through the ICG cells, so a plain session leaves the gated
+# registers untimed in shift.
 $(PATH_REPORTS): report-paths-%:
 	@mkdir -p $(CHECKS) $(REPORTS)
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/report_paths.tcl \
