@@ -119,7 +119,7 @@ in the RTL, while those to the grid and the LEF belong to the layout flow.
      - The grid and the via stacks over the macros are sized for the total
        that the check counts. The locked figures stay as given.
      - ``make grid-drop`` on placed run 6 (2.02% and 2.13%), and the
-       sign-off ``ir`` check on routed run 7 (0.52% and 0.66% at TT)
+       sign-off ``ir`` check on routed run 8 (0.52% and 0.66% at TT)
    * - S1. Asynchronous reset assertion cut handshake outputs within a cycle
      - ``rst_n`` falls in mid-cycle while ``act_valid`` and ``act_ready`` are
        high. ``act_ready`` falls at once, inside the feature buffer's setup
@@ -149,5 +149,5 @@ in the RTL, while those to the grid and the LEF belong to the layout flow.
      - The delivered LEF cuts its M1 to M4 obstructions and any overlap shape
        out of the corner, and a check of the delivered LEF places a
        10 x 10 um dummy sensor there.
-     - ``make lef-keepout`` on the abstract of routed run 7 (the sensor
+     - ``make lef-keepout`` on the abstract of routed run 8 (the sensor
        fits), and its bad case ``tests/cases/lef_keepout_bad.lef``

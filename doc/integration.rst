@@ -11,6 +11,8 @@ how to place, clock, reset, power and test the copies.
 ``make handoff``, which ``make signoff`` runs, writes every view of the
 routed block into ``build/flow/handoff``. The block is signed off only when
 ``make signoff`` passes from a fresh clone, and the README says whether it has.
+The figures on this page come from release 1.0, run 8, and the README names
+the commit and the fresh clone that rebuilt it.
 
 .. list-table::
    :header-rows: 1
@@ -52,20 +54,35 @@ the latest arrivals in the first file and the earliest in the ``_min`` file.
 Those tables include the block's own wire to the pin, so an output pin's
 capacitance is zero and your load at the pin indexes the table. The tables
 end at 69.12 fF, which each output pin carries as its ``max_capacitance``,
-since the output buffers' own tables end at 92.16 fF and the longest output
-wire takes 22.9 fF of that. A check
+since the output buffers' own tables end at 92.16 fF and a quarter of that is
+left for the block's own wire to the pin. A check
 compares every arc of each model with the block's own timing at its corner,
 at each load of the table and midway between each two, and passes within
 5 ps, as the specification's exit criterion 3 asks.
 
-The models take the ports with sharp edges and no load, and carry no OCV
-derate and no clock uncertainty, so apply your own. The setup and hold arcs
+The models take the ports with sharp edges, and carry no OCV derate and no
+clock uncertainty, so apply your own. They hold for output loads from 0 to
+69.12 fF and for sharp input edges. The setup and hold arcs
 are single values, which do not follow the slew at an input pin. At SS, a
 slew of 20 ps at every pin moved the block's own setup and hold slack by at
 most 3.4 ps. The clock
 tree arcs give the latest and earliest arrival of the rising edge at the
 block's registers and SRAMs. Paths through the SRAMs rest on their
 typical-only views, so the arcs that cross an SRAM are estimates.
+
+Port transitions and loads
+--------------------------
+
+The block drives every output through a ``BUFx2_ASAP7_75t_L`` beside its
+pin, and each SDC holds every output to 320 ps, the kit's limit for the
+input that receives it. With the specification's 10 fF at each output, the
+worst output transition of run 8 was 77.1 ps at SS, 51.5 ps at TT and
+38.0 ps at FF (``make report-ports-WC``, ``-TC``, ``-BC``), and
+sign-off's electrical check passed it in both modes at every corner. At a
+larger load, read the transition from the model's tables. The largest input
+load was 22.9 fF, at ``krn_data[9]``, the pin's own wire and buffer included. The block's
+budgets assume that a ``BUFx4_ASAP7_75t_R`` drives each input, as the
+specification states.
 
 Placement
 ---------
@@ -79,6 +96,15 @@ so your tracks and the sensor must follow.
 The result pins follow the activation pins one for one, so a bus track that
 ends at an activation pin on the west edge continues from the matching result
 pin on the east edge.
+
+Place the sixteen copies in two columns of eight, all in the same
+orientation, with the feature buffer west of the columns and the pointwise
+array east of them. Each copy's activation and result pins then sit at the
+same heights, and the bus tracks of a copy run straight from the feature
+buffer through the copy to the pointwise array. Copies in one column abut
+north to south, except that the north edge carries the clock, reset,
+register and scan pins, so leave a routing channel above each copy for
+those nets and for the clock tap.
 
 .. list-table::
    :header-rows: 1
@@ -107,6 +133,27 @@ on the block are an insertion delay of at most 350 ps and a skew of at most
 80 ps at every corner, so that all sixteen copies balance from one tap. Each
 Liberty model gives the block's insertion delay at its corner. Balance the
 NPU's tree to the ``clk`` pins with that delay counted as part of each sink.
+Run 8 measured these figures on the routed block, from the ``clk`` pin with
+no source latency (``make check-clock-WC``, ``-TC``, ``-BC``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion delay, latest register or SRAM
+     - Skew
+   * - SS
+     - 294.0 ps
+     - 74.1 ps
+   * - TT
+     - 233.5 ps
+     - 64.8 ps
+   * - FF
+     - 204.3 ps
+     - 61.4 ps
+
+The sixteen copies are equal, so a tap that reaches every ``clk`` pin at the
+same time leaves them balanced within the block's own skew.
 
 ``reg_clk`` runs at 250 MHz from the NPU control domain and is asynchronous
 to ``clk``. Both clocks run at 100 MHz in scan shift.
@@ -155,10 +202,10 @@ The supply pins ``VDD`` and ``VSS`` are the block's M9 straps. Connect the
 NPU's grid to them over the whole outline. The specification's limit of 3%
 static IR drop applies inside the block, from its M9 pins. The NPU's own drop
 to those pins adds to it, so your grid must keep its share of the chip's
-budget. On run 7 the sign-off power check gave 79.3 mW at TT with the
-workload's activity, 47.5 mW of it in the SRAMs, and the block's own static
-drop was 0.52% on VDD and 0.66% on VSS. These figures rest on typical-only
-SRAM views and are estimates.
+budget. On run 8 the sign-off power check gave 79.3 mW at TT with the
+workload's activity, 47.5 mW of it in the SRAMs, and the block's own
+static drop was 0.52% on VDD and 0.66% on VSS. These figures rest on
+typical-only SRAM views and are estimates.
 
 Thermal sensor keep-out
 -----------------------
@@ -169,7 +216,7 @@ and fill, and of every M1 to M4 wire, followpin rails included. Its supply
 straps on M5 and above may cross it. The delivered LEF cuts its M1 to M4
 obstructions, and any overlap shape, out of the square, so that you can place
 the sensor and reach it on M1 to M4. A check places a 10 x 10 um dummy sensor
-in the delivered LEF, and the sensor fits in the abstract of run 7.
+in the delivered LEF, and the sensor fits in the abstract of run 8.
 
 Scan
 ----
@@ -180,10 +227,23 @@ and ``test_mode`` at 1 and run both clocks at 100 MHz. ``test_mode`` holds the
 SRAM enables low, so scan does not test the SRAMs. In functional operation
 hold both at 0. The synchronizer flip-flops are not on any chain.
 
-In the final netlist of run 7, each ``clk`` chain holds 544 or 545
-flip-flops and the ``reg_clk`` chain holds 74. ``bellbird_dwc.scan_chains.txt``
-gives the order of each release. Each chain ends on a buffer that drives its
-``scan_out`` pin from near the chain's last flip-flop, so some ``scan_out``
-pins see a long wire. The models give their slews at your load. At SS,
-``scan_out[14]`` reaches about 364 ps into 10 fF, over the kit's 320 ps, so
-keep its load small or buffer it next to the pin.
+In the final netlist of run 8, each ``clk`` chain holds 544 or 545
+flip-flops and the ``reg_clk`` chain holds 74.
+``bellbird_dwc.scan_chains.txt`` gives the order of each release. Each chain
+has a buffer just inside its ``scan_in`` pin and another just inside its
+``scan_out`` pin, so every scan port sees a short wire, and the models give
+the ``scan_out`` transitions at your load.
+
+What was not checked
+--------------------
+
+* The SRAM views are typical only. Every arc that crosses an SRAM, and the
+  power and drop figures, are estimates with a 10% derate on the SRAMs.
+* The setup and hold arcs of the models are single values at sharp edges,
+  and the model check compares them at sharp edges only.
+* The models were compared with the block's own timing, not with a flat
+  timing of the NPU with sixteen copies.
+* Scan was checked by shifting patterns through every chain of the final
+  netlist. No fault coverage was measured, and scan does not test the SRAMs.
+* ``scan_out`` is unknown after reset on chains that end on data flops that
+  no reset clears. The interface gives ``scan_out`` no meaning outside scan.

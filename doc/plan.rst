@@ -427,8 +427,9 @@ to 14 on ``clk`` and chain 15 on ``reg_clk``, so no chain changes clock. The
 synchronizer flip-flops (six on ``clk`` and four on ``reg_clk``) stay out of
 the chains, so no chain ends on a first stage. An odb script swaps in the
 scan flops (``SDFHx1_ASAP7_75t_L``) after the floorplan, and the chains are
-stitched by location after placement. In the final netlist of run 7, each
-``clk`` chain holds 544 or 545 flip-flops and the ``reg_clk`` chain holds 74.
+stitched by location after placement, with a buffer just inside each scan
+pin. In the final netlist of run 8, each ``clk`` chain holds 544 or 545
+flip-flops and the ``reg_clk`` chain holds 74.
 The scan ports stand in the RTL with ``scan_out`` tied low until the chains
 are stitched, so that RTL, LEF and Liberty agree.
 
@@ -477,16 +478,17 @@ Floorplan
 
 The LEF abstract keeps the keep-out usable. Its M1 to M4 obstructions, and
 any overlap shape, are cut out of the 10 x 10 um corner. A check then places a
-10 x 10 um dummy sensor there. The sensor fits in the abstract of run 7, and
+10 x 10 um dummy sensor there. The sensor fits in the abstract of run 8, and
 the check fails on its bad abstract.
 
 Sizes and margins
 -----------------
 
-The planning sizes below rest on an estimate of the cell count and on the
-fakeram7 abstracts, at a planned outline of 160 um by 123 um. The outline at
-RTL freeze, further down, replaces them and gives every edge more room, and
-the run table in ``runs/`` gives each run's cell count and timing.
+The first plan sized the outline from an estimate of 50,000 cells at
+0.10 um2 each, which gave 160 um by 123 um. The block is built at ``H = 2``
+(Choice of H from the first synthesis), and the measured count below
+replaces that estimate. The run table in ``runs/`` gives each run's cell
+count and timing.
 
 Outline
 ~~~~~~~
@@ -497,9 +499,10 @@ Outline
    * - Quantity
      - Derivation
      - Value
-   * - Standard cells
-     - 50,000 cells at 0.10 um2
-     - 5,000 um2
+   * - Standard cells at floorplan
+     - 73,098 synthesized cells at ``H = 2``, scan flops swapped in, about
+       0.135 um2 each
+     - 9,869 um2
    * - Line banks
      - 8 x 8.36 um x 42 um
      - 2,809 um2
@@ -510,28 +513,48 @@ Outline
      - 2,809 + 2,793
      - 5,602 um2
    * - Core at 54% utilization
-     - (5,000 + 5,602) / 0.54
-     - 19,633 um2
-   * - Height at aspect 1.3
-     - sqrt(19,633 / 1.3)
-     - 123 um
-   * - Width
-     - 1.3 x 123 um
-     - 160 um
+     - (9,869 + 5,602) / 0.54
+     - 28,644 um2
+   * - Core, height and width at aspect 1.3
+     - sqrt(28,644 / 1.3) and 1.3 times that
+     - 148.5 um x 192.9 um
    * - Macros in the core
-     - 5,602 / 19,633
-     - 28%
+     - 5,602 / 28,644
+     - 20%
    * - Keep-out
      - 10 um x 10 um
-     - 100 um2, 0.5% of the core
+     - 100 um2, 0.35% of the core
 
 The flow gives the aspect as height over width (0.77). The kernel store takes
-84 um of the 123 um height, which leaves 39 um below it for the west pins and
-the input logic. The banks are 42 um tall, so they overlap the kernel store's
-height by 3 um and must start east of it and its pin channel. The four pairs
-take 4 x 16.72 = 66.9 um of the 126.8 um east of the kernel store. With the
-14 um clearance from the east edge, 45.9 um is left for the five pin channels
-and the gap beside the kernel store, about 7.6 um each.
+84 um of the 148.5 um core height, which leaves about 64 um below it for the
+west pins and the input logic. The eight banks stand in four pairs on the
+south edge, with pin channels between the pairs.
+
+Where the cells go
+~~~~~~~~~~~~~~~~~~
+
+The routed design of run 8 holds 79,560 standard cells, without taps,
+fill and decaps (``make report-cells``), against the estimate of 50,000. Two parts account for most of the
+excess over the estimate, and both are left in the design for a later
+release.
+
+* The requantizer holds 20,552 cells, nearly all of them in its four
+  lanes. At ``H = 2`` the array delivers at most one channel result a
+  cycle, so the lanes run at a quarter of their rate, and one lane that
+  serves the four channels in turn would keep up (Choice of H from the first
+  synthesis). That would save about 15,000 cells.
+* Timing repair added 6,001 hold buffers. 3,781 of them lie on the scan
+  path, between one flip-flop's output and the scan input of the next
+  flip-flop of its chain, a path with no logic. The chains are stitched by
+  location, so neighbours on a chain can hang on different leaves of the
+  clock tree, whose arrivals at FF spread over 56 ps. The gated and the
+  ungated registers of ``clk`` arrive 181.3 ps and 190.1 ps after the edge
+  on average at FF, so the two branches themselves part by only 9 ps.
+  Stitching each chain by clock leaf once the tree is built should remove
+  most of these buffers. It has not been tried. Of the rest, 780 drive SRAM
+  pins directly, since the SRAM views ask for 50 ps of hold, and 1,440
+  drive logic gates, 868 of them in the kernel loader, whose paths were not
+  traced to their ends.
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
@@ -641,10 +664,10 @@ figures come from typical-only views and are estimates.
 At 0.70 V the SRAMs draw about 68 mA, of which 18 mA enters the kernel store
 and 6.2 mA each bank. This current is concentrated in the west and south, so
 the straps and via stacks over the macros are sized for it down to the
-macros' M4 rails. On run 7 the sign-off power check gave 79.3 mW at TT with
+macros' M4 rails. On run 8 the sign-off power check gave 79.3 mW at TT with
 the workload's activity, of which 47.5 mW is in the SRAMs and 11.7 mW in the
 clock. The grid run on placed run 6 read a drop of 2.02% on VDD and 2.13% on
-VSS, and the sign-off IR check on routed run 7 read 0.52% and 0.66%. These
+VSS, and the sign-off IR check on routed run 8 read 0.52% and 0.66%. These
 figures rest on typical-only SRAM views and are estimates.
 
 Clock tree
@@ -693,8 +716,8 @@ The built tree uses SLVT ``BUFx16f`` and ``BUFx12f`` stages under a
 the gated branches. The SRAM clock pins are taken off the clock net before
 the tree is built, because the builder would give them a separate tree, and
 each is then driven by a leaf buffer of its own beside the pin. On the routed
-run 7, the insertion delay was 293.5 ps at SS and 204.0 ps at FF, and the
-skew 73.8 ps and 61.1 ps. The SLVT share of the cells was 2.0%.
+run 8, the insertion delay was 294.0 ps at SS and 204.3 ps at FF, and the
+skew 74.1 ps and 61.4 ps. The SLVT share of the cells was 2.0%.
 
 The SRAM pins are 0.024 um squares on M4, which the detailed router reaches
 only when they lie on M4 tracks. Each SRAM is therefore moved inward from
@@ -805,12 +828,12 @@ Project scripts
        meets no M1 to M4 obstruction or overlap shape
      - LEF abstract of the routed database
 
-On run 7 the sign-off command passed every check, including the bench on the
+On run 8 the sign-off command passed every check, including the bench on the
 synthesized and final netlists, line and branch coverage of 100% and 99.4%,
-and the mutant check (First sign-off run). The workload run gave 384 cycles a
-row at K = 7 and 4,225 at K = 31. Every project script in the table passed on
-run 7 and failed on its bad case, except the Liberty-arc check, which was
-written after that run.
+and the mutant check. The workload run gave 384 cycles a row at K = 7 and
+4,225 at K = 31. Every project script in the table passed on run 8 and
+failed on its bad case. The README names the fresh-clone run that showed
+this.
 
 Sign-off plan
 -------------
