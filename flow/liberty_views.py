@@ -133,6 +133,53 @@ def rewrite(lines, figures, delay, corner):
     return out, len(rewritten)
 
 
+def sort_timing_groups(lines):
+    """The lines with each pin's timing groups in the order of their related
+    pin and type.
+
+    OpenSTA writes the groups of a pin with arcs to two clocks in an order
+    that changes from run to run, and the views are compared line by line
+    with the committed ones.
+    """
+    out = []
+    groups = []
+    group = None
+    depth = 0
+    for line in lines:
+        stripped = line.strip()
+        if group is None and stripped == "timing() {":
+            group = [line]
+            depth = 1
+            continue
+        if group is not None:
+            group.append(line)
+            depth += stripped.count("{") - stripped.count("}")
+            if depth == 0:
+                groups.append(group)
+                group = None
+            continue
+        if groups:
+            out.extend(line for found in sorted(groups, key=group_key) for line in found)
+            groups = []
+        out.append(line)
+    if group is not None or groups:
+        fail("a timing group is not closed")
+    return out
+
+
+def group_key(group):
+    related = ""
+    kind = ""
+    for line in group:
+        match = re.match(r'\s*related_pin\s*:\s*"([^"]+)"', line)
+        if match:
+            related = match.group(1)
+        match = re.match(r"\s*timing_type\s*:\s*(\w+)", line)
+        if match:
+            kind = match.group(1)
+    return (related, kind, "".join(group))
+
+
 def main():
     if len(sys.argv) != 6:
         fail("usage: liberty_views.py BASE_LIB TABLE CORNER MAX_LIB MIN_LIB")
@@ -144,6 +191,7 @@ def main():
         fail(f"{table} holds no figures")
     for delay, path in (("max", max_lib), ("min", min_lib)):
         out, count = rewrite(lines, figures, delay, corner)
+        out = sort_timing_groups(out)
         with open(path, "w") as file:
             file.writelines(out)
         print(f"liberty_views: wrote {path}, {count} clock-to-output tables from the block's {delay} timing")
