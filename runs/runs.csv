@@ -14,3 +14,4 @@ run7b,First route attempt,detailed route (stopped),2,73098,,28644,54.0,0.04,0.0,
 run7,First route attempt,GDS,2,73098,79489,28644,57.1,13.9,0.0,3.6,0,0,0.52,0.66,sign-off figures; SLVT 2.0%; insertion 293.5 ps and skew 73.8 ps at SS
 run7r,Sign-off from a fresh clone,GDS,2,73098,79489,28644,57.1,13.9,0.0,3.6,0,0,0.52,0.66,run 7 rebuilt by make signoff in a fresh clone; equal netlist and DEF; SIGNOFF PASS and 22 of 22 own steps
 run8,Sign-off of run 8,GDS,2,73098,79560,28644,57.1,9.1,0.0,2.6,0,0,0.52,0.66,scan buffers at the ports; worst output transition 77.1 ps at SS; insertion 294.0 ps and skew 74.1 ps at SS; 6001 hold buffers
+run8r,Sign-off of run 8,GDS,2,73098,79560,28644,57.1,9.1,0.0,2.6,0,0,0.52,0.66,run 8 rebuilt by make signoff in a fresh clone of 21ef071; equal netlist and DEF; steps again at 0fc8634: SIGNOFF PASS and 0 of 28 own steps failed
