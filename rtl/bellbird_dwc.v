@@ -236,12 +236,10 @@ module bellbird_dwc #(
     );
 
     // MAC array
-    wire         hold_load;
-    wire         load_half;
-    wire         hold_valid;
-    wire [127:0] hold_sum;
-    wire         hold_half;
-    wire         hold_frame_last;
+    wire [H-1:0]     finished;
+    wire [128*H-1:0] acc;
+    wire             pass_half;
+    wire             frame_end;
 
     mac_array #(
         .H(H)
@@ -258,28 +256,26 @@ module bellbird_dwc #(
         .keep1          (keep1),
         .frame_end1     (frame_end1),
         .half1          (half1),
-        .hold_load      (hold_load),
-        .load_half      (load_half),
-        .hold_valid     (hold_valid),
-        .hold_sum       (hold_sum),
-        .hold_half      (hold_half),
-        .hold_frame_last(hold_frame_last)
+        .finished       (finished),
+        .acc            (acc),
+        .pass_half      (pass_half),
+        .frame_end      (frame_end)
     );
 
     // requantizer
     wire        out_valid;
     wire [31:0] out_data;
 
-    requant u_requant (
+    requant #(
+        .H(H)
+    ) u_requant (
         .clk            (clk),
         .rst            (rst),
         .scan_en        (scan_en),
-        .hold_load      (hold_load),
-        .load_half      (load_half),
-        .hold_valid     (hold_valid),
-        .hold_sum       (hold_sum),
-        .hold_half      (hold_half),
-        .hold_frame_last(hold_frame_last),
+        .finished       (finished),
+        .acc            (acc),
+        .pass_half      (pass_half),
+        .frame_end      (frame_end),
         .bias0          (bias0),
         .scale0         (scale0),
         .shift0         (shift0),

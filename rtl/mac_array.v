@@ -15,15 +15,11 @@ module mac_array #(
     input  wire [H-1:0]   keep1,
     input  wire           frame_end1,
     input  wire           half1,
-    output wire           hold_load,
-    output wire           load_half,
-    output reg            hold_valid,
-    output reg  [127:0]   hold_sum,
-    output reg            hold_half,
-    output reg            hold_frame_last
+    output wire [H-1:0]   finished,
+    output wire [128*H-1:0] acc,
+    output wire           pass_half,
+    output wire           frame_end
 );
-
-    localparam LAST_LANE = 63 % H;
 
     // flags, stages 2 to 6
     reg           valid2, valid3, valid4, valid5;
@@ -128,7 +124,6 @@ module mac_array #(
     endgenerate
 
     // lanes and channels
-    wire [32*4*H-1:0] acc;
 
     genvar lane;
     genvar channel;
@@ -163,49 +158,10 @@ module mac_array #(
         end
     endgenerate
 
-    // move a finished lane to the holding register
-    wire [H-1:0] finished = done6 & keep6;
-    reg  [127:0] finished_sum;
-    reg          finished_last;
-    wire         hold_clk;
-
-    integer select;
-
-    always @(*) begin
-        finished_sum  = 128'd0;
-        finished_last = 1'b0;
-        for (select = 0; select < H; select = select + 1) begin
-            if (finished[select]) begin
-                finished_sum  = acc[128*select +: 128];
-                finished_last = frame_end6 & (select == LAST_LANE);
-            end
-        end
-    end
-
-    // The requantizer picks its descriptor while the sum is moved here.
-    assign hold_load = |finished;
-    assign load_half = half6;
-
-    clock_gate u_hold_gate (
-        .clk        (clk),
-        .enable     ((|finished) | rst),
-        .test_enable(scan_en),
-        .gclk       (hold_clk)
-    );
-
-    always @(posedge clk) begin
-        if (rst) begin
-            hold_valid      <= 1'b0;
-            hold_frame_last <= 1'b0;
-        end else begin
-            hold_valid      <= |finished;
-            hold_frame_last <= (|finished) & finished_last;
-        end
-    end
-
-    always @(posedge hold_clk) begin
-        hold_sum  <= finished_sum;
-        hold_half <= half6;
-    end
+    // The requantizer's column slots take each lane the cycle after its
+    // last update.
+    assign finished  = done6 & keep6;
+    assign pass_half = half6;
+    assign frame_end = frame_end6;
 
 endmodule

@@ -1,93 +1,227 @@
 // Requantizer
 
-module requant (
-    input  wire         clk,
-    input  wire         rst,
-    input  wire         scan_en,
-    input  wire         hold_load,
-    input  wire         load_half,
-    input  wire         hold_valid,
-    input  wire [127:0] hold_sum,
-    input  wire         hold_half,
-    input  wire         hold_frame_last,
-    input  wire [127:0] bias0,
-    input  wire [63:0]  scale0,
-    input  wire [19:0]  shift0,
-    input  wire [127:0] bias1,
-    input  wire [63:0]  scale1,
-    input  wire [19:0]  shift1,
-    output reg          out_valid,
-    output wire [31:0]  out_data,
-    output wire [1:0]   release_half
+module requant #(
+    parameter H = 2
+) (
+    input  wire           clk,
+    input  wire           rst,
+    input  wire           scan_en,
+    input  wire [H-1:0]   finished,
+    input  wire [128*H-1:0] acc,
+    input  wire           pass_half,
+    input  wire           frame_end,
+    input  wire [127:0]   bias0,
+    input  wire [63:0]    scale0,
+    input  wire [19:0]    shift0,
+    input  wire [127:0]   bias1,
+    input  wire [63:0]    scale1,
+    input  wire [19:0]    shift1,
+    output wire           out_valid,
+    output wire [31:0]    out_data,
+    output wire [1:0]     release_half
 );
 
-    reg valid_sum, valid_product, valid_pair, valid_round;
-    reg last_sum, last_product, last_pair, last_round, out_last;
-    reg half_sum, half_product, half_pair, half_round, out_half;
+    // L = ceil(4H / (H + 6)) lanes take the 4H sums of a pass of at least
+    // H + 6 cycles, one channel each a cycle.
+    localparam L         = (5 * H + 5) / (H + 6);
+    localparam LAST_LANE = 63 % H;
+    localparam SLOT_BITS = (H > 1) ? $clog2(H) : 1;
 
-    // valid and tags
+    // column slots
+    wire [128*H-1:0] slot_sum;
+    reg  [H-1:0]   slot_full;
+    reg  [H-1:0]   slot_half;
+    reg  [H-1:0]   slot_last;
+
+    // slots in the order they were filled
+    reg  [SLOT_BITS*H-1:0] order;
+    reg  [SLOT_BITS:0]   filled;
+    reg  [SLOT_BITS-1:0] loading;
+    reg  [1:0]           channel;
+
+    wire [SLOT_BITS-1:0] head  = order[SLOT_BITS-1:0];
+    wire                 issue = filled != 0;
+    wire                 drain = issue & (channel == 4 - L);
+
+    integer index;
+
+    always @(*) begin
+        loading = {SLOT_BITS{1'b0}};
+        for (index = 0; index < H; index = index + 1) begin
+            if (finished[index]) begin
+                loading = index;
+            end
+        end
+    end
+
+    genvar slot;
+
+    generate
+        for (slot = 0; slot < H; slot = slot + 1) begin : slots
+            wire        slot_clk;
+            reg [127:0] sum;
+
+            clock_gate u_slot_gate (
+                .clk        (clk),
+                .enable     (finished[slot] | rst),
+                .test_enable(scan_en),
+                .gclk       (slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                sum             <= acc[128*slot +: 128];
+                slot_half[slot] <= pass_half;
+                slot_last[slot] <= frame_end & (slot == LAST_LANE);
+            end
+
+            assign slot_sum[128*slot +: 128] = sum;
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    slot_full[slot] <= 1'b0;
+                end else if (finished[slot]) begin
+                    slot_full[slot] <= 1'b1;
+                end else if (drain && head == slot) begin
+                    slot_full[slot] <= 1'b0;
+                end
+            end
+        end
+    endgenerate
+
+    // Pop the drained slot and append the one being filled.
     always @(posedge clk) begin
         if (rst) begin
-            valid_sum     <= 1'b0;
-            valid_product <= 1'b0;
-            valid_pair    <= 1'b0;
-            valid_round   <= 1'b0;
-            out_valid     <= 1'b0;
-            last_sum      <= 1'b0;
-            last_product  <= 1'b0;
-            last_pair     <= 1'b0;
-            last_round    <= 1'b0;
-            out_last      <= 1'b0;
+            filled  <= {(SLOT_BITS + 1){1'b0}};
+            channel <= 2'd0;
         end else begin
-            valid_sum     <= hold_valid;
-            valid_product <= valid_sum;
-            valid_pair    <= valid_product;
-            valid_round   <= valid_pair;
-            out_valid     <= valid_round;
-            last_sum      <= hold_valid & hold_frame_last;
-            last_product  <= last_sum;
-            last_pair     <= last_product;
-            last_round    <= last_pair;
-            out_last      <= last_round;
+            filled <= filled + (|finished) - drain;
+            if (issue) begin
+                channel <= drain ? 2'd0 : channel + L;
+            end
         end
     end
 
     always @(posedge clk) begin
-        half_sum     <= hold_half;
-        half_product <= half_sum;
-        half_pair    <= half_product;
-        half_round   <= half_pair;
-        out_half     <= half_round;
+        for (index = 0; index < H; index = index + 1) begin
+            if (drain) begin
+                order[SLOT_BITS*index +: SLOT_BITS] <= (index + 1 < H) ? order[SLOT_BITS*(index + 1) +: SLOT_BITS] : {SLOT_BITS{1'b0}};
+            end
+            if (|finished && index == filled - drain) begin
+                order[SLOT_BITS*index +: SLOT_BITS] <= loading;
+            end
+        end
     end
 
-    // The half's descriptor stays in use until this release.
-    assign release_half = {out_last & out_half, out_last & ~out_half};
+`ifndef SYNTHESIS
+    // A slot that is still full when its next sums arrive loses a column.
+    reg [H-1:0] freed;
 
-    // stage clocks
-    wire select_clk, sum_clk, product_clk, pair_clk, round_clk, output_clk;
+    always @(*) begin
+        freed = {H{1'b0}};
+        for (index = 0; index < H; index = index + 1) begin
+            freed[index] = drain && head == index;
+        end
+    end
 
-    clock_gate u_select_gate (
+    always @(posedge clk) begin
+        if (!rst && (finished & slot_full & ~freed) != 0) begin
+            $error("requant: slot refilled while full, finished %b, full %b", finished, slot_full);
+        end
+        if (!rst && (finished & (finished - 1'b1)) != 0) begin
+            $error("requant: two slots filled in one cycle, finished %b", finished);
+        end
+    end
+`endif
+
+    // operand registers
+    // The slot and descriptor selects end here, so that the bias add
+    // starts from registers.
+    reg         operand_valid, operand_end, operand_last, operand_half;
+    reg  [1:0]  operand_channel;
+    wire        operand_clk;
+    wire [127:0] head_sum = slot_sum >> (128 * head);
+    wire        head_half = slot_half[head];
+
+    clock_gate u_operand_gate (
         .clk        (clk),
-        .enable     (hold_load | rst),
+        .enable     (issue | rst),
         .test_enable(scan_en),
-        .gclk       (select_clk)
+        .gclk       (operand_clk)
     );
 
-    // Select the group's descriptor beside the holding register, so that
-    // the bias add starts from a register.
-    reg [127:0] bias;
-    reg [63:0]  scale;
-    reg [19:0]  shift;
-
-    always @(posedge select_clk) begin
-        bias  <= load_half ? bias1 : bias0;
-        scale <= load_half ? scale1 : scale0;
-        shift <= load_half ? shift1 : shift0;
+    always @(posedge operand_clk) begin
+        operand_channel <= channel;
+        operand_half    <= head_half;
     end
+
+    // stage flags
+    reg valid_sum, valid_product, valid_pair, valid_round, valid_result;
+    reg end_sum, end_product, end_pair, end_round, end_result;
+    reg last_sum, last_product, last_pair, last_round, last_result;
+    reg half_sum, half_product, half_pair, half_round, half_result;
+    reg [1:0] channel_sum, channel_product, channel_pair, channel_round, channel_result;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            operand_valid <= 1'b0;
+            operand_end   <= 1'b0;
+            operand_last  <= 1'b0;
+            valid_sum     <= 1'b0;
+            valid_product <= 1'b0;
+            valid_pair    <= 1'b0;
+            valid_round   <= 1'b0;
+            valid_result  <= 1'b0;
+            end_sum       <= 1'b0;
+            end_product   <= 1'b0;
+            end_pair      <= 1'b0;
+            end_round     <= 1'b0;
+            end_result    <= 1'b0;
+            last_sum      <= 1'b0;
+            last_product  <= 1'b0;
+            last_pair     <= 1'b0;
+            last_round    <= 1'b0;
+            last_result   <= 1'b0;
+        end else begin
+            operand_valid <= issue;
+            operand_end   <= drain;
+            operand_last  <= drain & slot_last[head];
+            valid_sum     <= operand_valid;
+            valid_product <= valid_sum;
+            valid_pair    <= valid_product;
+            valid_round   <= valid_pair;
+            valid_result  <= valid_round;
+            end_sum       <= operand_end;
+            end_product   <= end_sum;
+            end_pair      <= end_product;
+            end_round     <= end_pair;
+            end_result    <= end_round;
+            last_sum      <= operand_last;
+            last_product  <= last_sum;
+            last_pair     <= last_product;
+            last_round    <= last_pair;
+            last_result   <= last_round;
+        end
+    end
+
+    always @(posedge clk) begin
+        half_sum        <= operand_half;
+        half_product    <= half_sum;
+        half_pair       <= half_product;
+        half_round      <= half_pair;
+        half_result     <= half_round;
+        channel_sum     <= operand_channel;
+        channel_product <= channel_sum;
+        channel_pair    <= channel_product;
+        channel_round   <= channel_pair;
+        channel_result  <= channel_round;
+    end
+
+    // stage clocks
+    wire sum_clk, product_clk, pair_clk, round_clk, result_clk;
 
     clock_gate u_sum_gate (
         .clk        (clk),
-        .enable     (hold_valid | rst),
+        .enable     (operand_valid | rst),
         .test_enable(scan_en),
         .gclk       (sum_clk)
     );
@@ -113,31 +247,88 @@ module requant (
         .gclk       (round_clk)
     );
 
-    clock_gate u_output_gate (
+    clock_gate u_result_gate (
         .clk        (clk),
         .enable     (valid_round | rst),
         .test_enable(scan_en),
-        .gclk       (output_clk)
+        .gclk       (result_clk)
     );
 
-    // four channel lanes
-    genvar channel;
+    // shared lanes
+    wire [8*L-1:0] result;
+
+    genvar lane;
 
     generate
-        for (channel = 0; channel < 4; channel = channel + 1) begin : lanes
+        for (lane = 0; lane < L; lane = lane + 1) begin : lanes
+            wire [1:0] pick = channel + lane;
+            reg  [31:0] sum;
+            reg  [31:0] bias;
+            reg  [15:0] scale;
+            reg  [4:0]  shift;
+
+            always @(posedge operand_clk) begin
+                sum   <= head_sum[32*pick +: 32];
+                bias  <= head_half ? bias1[32*pick +: 32] : bias0[32*pick +: 32];
+                scale <= head_half ? scale1[16*pick +: 16] : scale0[16*pick +: 16];
+                shift <= head_half ? shift1[5*pick +: 5] : shift0[5*pick +: 5];
+            end
+
             requant_lane u_lane (
                 .sum_clk    (sum_clk),
                 .product_clk(product_clk),
                 .pair_clk   (pair_clk),
                 .round_clk  (round_clk),
-                .output_clk (output_clk),
-                .acc        (hold_sum[32*channel +: 32]),
-                .bias       (bias[32*channel +: 32]),
-                .scale      (scale[16*channel +: 16]),
-                .shift      (shift[5*channel +: 5]),
-                .result     (out_data[8*channel +: 8])
+                .output_clk (result_clk),
+                .acc        (sum),
+                .bias       (bias),
+                .scale      (scale),
+                .shift      (shift),
+                .result     (result[8*lane +: 8])
             );
         end
     endgenerate
+
+    // beat assembler
+    // The column's last results go to the FIFO straight from the lanes.
+    reg  [23:0] beat;
+    wire [31:0] assembled;
+    wire        assemble_clk;
+
+    genvar position;
+
+    generate
+        for (position = 0; position < 4; position = position + 1) begin : bytes
+            wire [1:0]     offset  = position - channel_result;
+            wire [8*L-1:0] shifted = result >> (8 * offset);
+            wire [7:0]     held;
+
+            if (position < 3) begin : stored
+                assign held = beat[8*position +: 8];
+            end else begin : open
+                assign held = 8'd0;
+            end
+
+            assign assembled[8*position +: 8] = (offset < L) ? shifted[7:0] : held;
+        end
+    endgenerate
+
+    clock_gate u_assemble_gate (
+        .clk        (clk),
+        .enable     ((valid_result & ~end_result) | rst),
+        .test_enable(scan_en),
+        .gclk       (assemble_clk)
+    );
+
+    always @(posedge assemble_clk) begin
+        beat <= assembled[23:0];
+    end
+
+    assign out_valid = valid_result & end_result;
+    assign out_data  = assembled;
+
+    // The half's descriptor stays in use until its frame's last beat is in
+    // the FIFO.
+    assign release_half = {out_valid & last_result & half_result, out_valid & last_result & ~half_result};
 
 endmodule

@@ -54,6 +54,11 @@ step model-selftest python3 model/bellbird_model.py --selftest
 must_fail model-bad-case python3 model/bellbird_model.py --vectors tests/cases/requant_edges_bad.txt
 step cases-regenerate python3 model/gen_cases.py --check
 
+# bench at the other widths, with a broken lane and a slot refilled while full
+step h-range scripts/h_range.sh
+must_fail h-range-bad-lane scripts/h_range.sh --h 3 --patch tests/cases/h_range_bad_lane.patch
+step requant-slot-assertion bash -c "! scripts/h_range.sh --h 2 --patch tests/cases/requant_slot_never_freed.patch > build/ci/slot.log 2>&1 && grep -q 'slot refilled while full' build/ci/slot.log"
+
 # four-state reset simulation
 step reset-xcheck scripts/reset_xcheck.sh rtl
 must_fail reset-xcheck-bad scripts/reset_xcheck.sh rtl --patch tests/cases/reset_xcheck_lost_reset.patch
