@@ -47,10 +47,12 @@ Units
    * - ``mac_array``, ``mac_channel``
      - Kernel distribution and lane delay registers, 8 x 4 x H multipliers of
        8 x 8 bits, one eight-input adder tree and one 32-bit accumulator per
-       channel and lane, and the holding register
-   * - ``requant``, four ``requant_lane``
-     - Bias, scale, rounding, shift and saturation of one output column a
-       cycle. Releases a descriptor half after the frame's last result
+       channel and lane
+   * - ``requant``, L ``requant_lane``
+     - H column slots, an operand register ahead of each lane, bias, scale,
+       rounding, shift and saturation of L channel sums a cycle, and the beat
+       assembler. L = ceil(4H / (H + 6)), one lane at ``H = 2``. Releases a
+       descriptor half when its frame's last beat is in the result FIFO
    * - ``act_fifo``
      - Four activation beats ahead of the line buffer
    * - ``result_fifo``
@@ -122,12 +124,21 @@ with every read. A lane adds only in its active cycles (t = h to K-1+h) and
 loads instead of adding in its first active cycle of segment 0. Rows outside
 the frame, rows beyond kernel row K-1 and columns outside 0 to 63 are masked
 to zero after the read, and no bank is enabled for a padding column. The
-cycle after a lane's last update, its four sums move to the holding register.
-The two lanes finish one cycle apart, so one holding register serves both.
+cycle after lane h's last update, its four sums move into column slot h of
+the requantizer, with the pass's descriptor half and, for the frame's last
+column, a last flag. The lanes finish one cycle apart, in column order.
 
-The requantizer takes one column of four channels a cycle. It selects the
-group's bias, scale and shift into a register beside the holding register,
-and then works in five stages:
+The requantizer has L = ceil(4H / (H + 6)) lanes, one at ``H = 2`` and two
+at ``H = 3``. A pass of at least H + 6 cycles delivers 4H channel sums, so
+L lanes that each take one channel a cycle keep up. A queue keeps the full
+slots in the order they were filled. Each cycle the lanes take the next L
+channels of the oldest slot into their operand registers, with that
+channel's bias, scale and shift from the descriptor half that the slot
+names. A slot is free again once its fourth channel has entered an operand
+register. The slot and descriptor selects end in the operand register, so
+that the 33-bit bias add starts from registers (placement run 3 of release
+1.0 failed by 86 ps at SS with a select in the add's cycle). Each lane then
+works in five stages:
 
 #. bias added at 33 bits,
 #. the sum multiplied by each 4-bit nibble of the scale, each product a sum
@@ -136,14 +147,22 @@ and then works in five stages:
 #. pairs combined with the rounding term,
 #. arithmetic shift and saturation to INT8.
 
-Its result goes into the 16-entry result FIFO. Each result carries a flag
-that names its group's descriptor half, so the next frame starts with no
-drain. A half and its
-kernel words are released when the frame's last result leaves the
-requantizer. The sequencer starts a pass only when it holds a result credit
-for each of its outputs. There are 16 credits, one for each FIFO entry, and a
-credit returns when a beat leaves the result port. Nothing behind the issue
-stage has to stall.
+The scale and shift travel down the lane as values, with the channel number,
+the half and the last flag. The beat assembler holds a column's first
+results and writes the 32-bit beat into the 16-entry result FIFO, in channel
+order, in the cycle that its last channel leaves the lane. Beats leave in
+column order. A slot that is still full when its lane's next sums arrive
+would lose a column. The RTL asserts against it, and a bench run with slots
+that are never freed fails on that assertion.
+
+Each beat carries a flag that names its group's descriptor half, so the next
+frame starts with no drain. A half and its kernel words are released when
+the frame's last beat is written into the result FIFO. The sequencer starts
+a pass only when it holds a result credit for each of its outputs. There are
+16 credits, one for each FIFO entry, and a credit returns when a beat leaves
+the result port. Credits are taken at issue, so the FIFO cannot overflow
+whatever the requantizer's latency. Nothing behind the issue stage has to
+stall.
 
 Sharing the single-port SRAMs
 -----------------------------
@@ -237,6 +256,20 @@ in run ``test=workload``, which is 4,096 computing cycles, 128 stolen cycles
 and the frame start. Without the write-ahead, the last twelve of those rows
 would be written after the K = 7 frame ends, and the row would take about
 4,864 cycles.
+
+The shared lane drains both slots of a pass in 4H / L = 8 cycles at
+``H = 2``. At K = 7 a pass is eight cycles, so the lane is busy in every
+cycle of a row. Slot 0 is refilled eight cycles after it was last filled
+and must be drained by then, and slot 1 one cycle later. Slot 0 is free
+four cycles after its sums arrive and slot 1 eight cycles after, so both
+meet their refill with the lane always busy. Stolen cycles and frame starts
+only delay the next pass. At K = 31 the lane is busy in 8 of 128 cycles.
+A beat now reaches the FIFO four cycles later than in release 1.0 for the
+first column of a pass and seven cycles later for the second, within
+4H / L = 8 cycles. The row figures of the
+bench did not change (384 cycles at K = 7 and 4,225 at K = 31, in both
+releases), because credits are counted at issue and the latency is hidden
+behind the next pass.
 
 At ``H = 3`` a row is 22 passes of S x (K+2) cycles (198 at K = 7 and 2,904
 at K = 31), and the last pass keeps one of its three outputs. At ``H = 1`` a
@@ -387,12 +420,13 @@ enable on ``scan_en``. At ``H = 2`` there are 68 gates (placement run 6).
      - Capture
      - 1
    * - ``mac_array``
-     - Distribution, lane delay and holding register, and in each of the
-       eight channels its partial products, products, tree and accumulators
-     - 3 + 32
+     - Distribution and lane delay, and in each of the eight channels its
+       partial products, products, tree and accumulators
+     - 2 + 32
    * - ``requant``
-     - Descriptor select and its five stages
-     - 6
+     - Each column slot, the operand registers, the five lane stages and the
+       beat assembler
+     - H + 7
    * - ``kernel_loader``
      - Word quarters
      - 4
@@ -487,8 +521,10 @@ Sizes and margins
 The first plan sized the outline from an estimate of 50,000 cells at
 0.10 um2 each, which gave 160 um by 123 um. The block is built at ``H = 2``
 (Choice of H from the first synthesis), and the measured count below
-replaces that estimate. The run table in ``runs/`` gives each run's cell
-count and timing.
+replaces that estimate. Release 1.1 shares one requantizer lane among the
+column slots, and its outline is derived again from its own synthesized
+count with the same scripts. The run table in ``runs/`` gives each run's
+cell count and timing.
 
 Outline
 ~~~~~~~
@@ -498,37 +534,50 @@ Outline
 
    * - Quantity
      - Derivation
-     - Value
+     - Release 1.0
+     - Release 1.1
+   * - Synthesized cells at ``H = 2``
+     - Yosys, before scan flops are swapped in
+     - 73,098
+     - 59,126
    * - Standard cells at floorplan
-     - 73,098 synthesized cells at ``H = 2``, scan flops swapped in, about
-       0.135 um2 each
+     - scan flops swapped in, about 0.136 um2 each
      - 9,869 um2
-   * - Line banks
-     - 8 x 8.36 um x 42 um
-     - 2,809 um2
-   * - Kernel store
-     - 33.25 um x 84 um
-     - 2,793 um2
+     - 8,026 um2
    * - Macros
-     - 2,809 + 2,793
+     - eight line banks of 8.36 um x 42 um and the kernel store of
+       33.25 um x 84 um
+     - 5,602 um2
      - 5,602 um2
    * - Core at 54% utilization
-     - (9,869 + 5,602) / 0.54
+     - (cells + macros) / 0.54, as the flow rounds it to rows and sites
      - 28,644 um2
-   * - Core, height and width at aspect 1.3
-     - sqrt(28,644 / 1.3) and 1.3 times that
-     - 148.5 um x 192.9 um
+     - 25,218 um2
+   * - Core, width x height at aspect 1.3
+     - height sqrt(core / 1.3), width 1.3 times that
+     - 192.888 um x 148.500 um
+     - 181.008 um x 139.320 um
+   * - Die, inside a 1.08 um margin
+     -
+     - 195.050 um x 150.685 um, 29,391 um2
+     - 183.196 um x 141.558 um, 25,933 um2
    * - Macros in the core
-     - 5,602 / 28,644
+     - 5,602 / core
      - 20%
+     - 22%
    * - Keep-out
      - 10 um x 10 um
-     - 100 um2, 0.35% of the core
+     - 0.35% of the core
+     - 0.40% of the core
 
-The flow gives the aspect as height over width (0.77). The kernel store takes
-84 um of the 148.5 um core height, which leaves about 64 um below it for the
-west pins and the input logic. The eight banks stand in four pairs on the
-south edge, with pin channels between the pairs.
+The flow gives the aspect as height over width (0.77). In release 1.1 the
+kernel store takes 84 um of the 139.3 um core height, which leaves 55.3 um
+below it for the west pins and the input logic, against 64.5 um in release
+1.0. The eight banks stand in four pairs on the south edge, with pin
+channels between the pairs, and the easternmost bank keeps 16.3 um to the
+east edge. The macro and pin scripts find every object by query, so they
+placed the 1.1 floorplan unchanged, and the floorplan check passes on it
+(placement of release 1.1 in the run table).
 
 Where the cells go
 ~~~~~~~~~~~~~~~~~~
@@ -583,6 +632,13 @@ from here on (``die_area_um2``).
 A later change to the RTL needs a reason from a report, a review finding or
 a failing test, and the run record that follows it names that reason.
 
+Release 1.1 freezes the RTL again with the shared requantizer lane, whose
+reason is the cell report of run 8 (Where the cells go). Its 59,126
+synthesized cells gave a die of 183.196 um x 141.558 um (25,933 um2) at the
+same 54% and aspect, with 54.04% utilization at floorplan. The sign-off
+configuration holds that area as a second ``die_area_um2`` goal, beside the
+specification's goal for release 1.0.
+
 Pins
 ~~~~
 
@@ -598,9 +654,10 @@ Pins
    * - West
      - activation, kernel
      - 100
-     - 39 um below the kernel store
-     - 812 (M4, 48 nm)
-     - 8.1
+     - 53.2 um below the kernel store in release 1.1, of which the pins
+       take 47.5 um at a pitch of ten tracks
+     - 1,108 (M4, 48 nm)
+     - 11.1
    * - East
      - result
      - 34
@@ -610,9 +667,11 @@ Pins
    * - North
      - register port, clocks, resets, scan
      - 111
-     - 116.7 um from the kernel store to the keep-out
-     - 2,432 (M5, 48 nm)
-     - 21.9
+     - 116.7 um from the kernel store to the keep-out in release 1.0, and
+       104.8 um in release 1.1, whose die is 11.9 um narrower. The pins
+       take 80.8 um
+     - 2,184 (M5, 48 nm) in release 1.1
+     - 19.7
    * - South
      - none
      - 0
@@ -623,7 +682,8 @@ Pins
 No edge is short of tracks. The north pins stay clear of the kernel store,
 where the grid's straps come down to its M4 rails, and of the keep-out. The
 east edge must be free at the activation heights, which is why the easternmost
-bank keeps its 14 um clearance and the result FIFO fills the corner.
+bank keeps its clearance (16.3 um in release 1.1) and the result FIFO fills
+the corner.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~

@@ -60,3 +60,8 @@ built = "build/flow/handoff/*.lib"
 [[rebuilt]]
 committed = "views/bellbird_dwc.lef"
 built = "build/flow/handoff/bellbird_dwc.lef"
+
+# release 1.1 outline at its RTL freeze: 183.196 x 141.558 um from 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 25933
