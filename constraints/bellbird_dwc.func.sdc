@@ -82,6 +82,15 @@ set_input_delay {*}$register -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$register -max 400 [get_ports {scan_out[15]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[15]}]
 
+# kernel write data
+# The loader's word register never loads on an edge at which the kernel
+# store writes, since krn_ready is low from the grant until the write is
+# done (the write data hold proof, scripts/prove_exceptions.sh). Check the
+# word's hold against the edge before, so that repair does not buffer 256
+# write data paths against the SRAM's 50 ps hold. A core reset during a
+# write may store a mixed word, in the half that the reset drops.
+set_multicycle_path -hold 1 -from [get_cells u_kernel_loader/quarters*data*] -to [get_pins u_kernel_store/u_ram/wd_in*]
+
 # clock domain crossing
 # The register port hands address, write data and read data over in holding
 # registers that stay stable while a toggle crosses through two synchronizer

@@ -63,6 +63,12 @@ set_input_delay {*}$register -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$register -max 5000 [get_ports {scan_out[15]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[15]}]
 
+# kernel write data
+# test_mode holds the kernel store's enable low, so the macro neither reads
+# nor writes in shift and its write data need no hold (the write data hold
+# proof, shift task).
+set_false_path -hold -to [get_pins u_kernel_store/u_ram/wd_in*]
+
 # clock domain crossing
 # No chain changes clock, so only the register port's functional crossing
 # remains. Bound it to one core period and drop hold, for the same reason as

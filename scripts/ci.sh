@@ -66,6 +66,9 @@ must_fail reset-xcheck-bad scripts/reset_xcheck.sh rtl --patch tests/cases/reset
 # mutant proofs, each with its failing case
 step prove-mutants scripts/prove_mutants.sh
 
+# timing exception proofs, each with its failing case
+step prove-exceptions scripts/prove_exceptions.sh build/exceptions
+
 # LEF keep-out check
 must_fail lef-keepout-bad python3 scripts/check_lef_keepout.py tests/cases/lef_keepout_bad.lef
 step lef-keepout-cut bash -c "python3 scripts/lef_keepout.py tests/cases/lef_keepout_bad.lef build/ci/cut.lef && python3 scripts/check_lef_keepout.py build/ci/cut.lef"
