@@ -89,7 +89,7 @@ set_output_delay {*}$register -min 0 [get_ports {scan_out[15]}]
 # word's hold against the edge before, so that repair does not buffer 256
 # write data paths against the SRAM's 50 ps hold. A core reset during a
 # write may store a mixed word, in the half that the reset drops.
-set_multicycle_path -hold 1 -from [get_cells u_kernel_loader/quarters*data*] -to [get_pins u_kernel_store/u_ram/wd_in*]
+set_multicycle_path -hold 1 -through [get_pins u_kernel_loader/quarters*data*/QN] -to [get_pins u_kernel_store/u_ram/wd_in*]
 
 # clock domain crossing
 # The register port hands address, write data and read data over in holding
