@@ -460,10 +460,24 @@ Modes and scan
 to 14 on ``clk`` and chain 15 on ``reg_clk``, so no chain changes clock. The
 synchronizer flip-flops (six on ``clk`` and four on ``reg_clk``) stay out of
 the chains, so no chain ends on a first stage. An odb script swaps in the
-scan flops (``SDFHx1_ASAP7_75t_L``) after the floorplan, and the chains are
-stitched by location after placement, with a buffer just inside each scan
-pin. In the final netlist of run 8, each ``clk`` chain holds 544 or 545
-flip-flops and the ``reg_clk`` chain holds 74.
+scan flops (``SDFHx1_ASAP7_75t_L``) after the floorplan. The chains are
+stitched once the clock tree is built, ahead of timing repair, with a
+buffer just inside each scan pin. The ``clk`` flip-flops are split into 15
+regions of equal count, columns that lean until every region holds a leaf
+that arrives at or before the mean (along x + 0.5y on placed run 8). Inside
+a region the flip-flops go leaf by leaf, a leaf being the buffer or clock
+gate that drives them, from late leaves to early ones, so that a hop
+between leaves lands on an earlier leaf and needs no hold buffer. A chain
+starts on the latest leaf at or before the mean arrival, because the
+``scan_in`` budget counts from the mean, and wraps once from its earliest
+leaf to its latest, so that it ends just after the mean. Arrivals are
+taken at FF, the corner where hold binds. The stitching stage stops on a
+chain that starts after the mean, has a second hop from an early leaf to a
+later one, or differs from another ``clk`` chain by more than one
+flip-flop. In release 1.0 the chains were stitched by location after
+placement, and repair put 3,781 hold buffers on the scan hops of run 8,
+whose clock arrivals at FF spread over 56 ps. Each ``clk`` chain held 544
+or 545 flip-flops and the ``reg_clk`` chain 74.
 The scan ports stand in the RTL with ``scan_out`` tied low until the chains
 are stitched, so that RTL, LEF and Liberty agree.
 

@@ -15,7 +15,7 @@ BACK_END = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS="WC BC" \
     CTS_ARGS="$(CTS_ARGS)" SKIP_CTS_REPAIR_TIMING=1 BELLBIRD_FLOW_SDC=$(CURDIR)/constraints/bellbird_dwc.flow.sdc \
     HOLD_SLACK_MARGIN=10 PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_pre.tcl
 
-.PHONY: cts route final
+.PHONY: cts global-route route final
 
 cts: $(RESULTS)/4_cts.odb
 
@@ -26,6 +26,10 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.inputs
 	$(BACK_END) do-cts
 
 route: $(RESULTS)/5_route.odb
+
+# Global routing alone, to judge a change before detailed routing
+global-route: $(STAMPS)/route.inputs
+	$(BACK_END) do-5_1_grt
 
 $(STAMPS)/route.inputs: $(RESULTS)/4_cts.odb FORCE
 	$(call stamp,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/back_end.mk,H=$(H) $(DONT_USE))

@@ -115,7 +115,21 @@ set ::clock_tree_built 1
 read_sdc $::env(BELLBIRD_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Stitch the scan chains by clock leaf. The leaves and their arrivals exist
+# only now, and each hop between leaves that arrive apart costs hold buffers.
+source [file join [file dirname [info script]] scan_chains.tcl]
+global_connect
+estimate_parasitics -placement
+
 report_clock_skew
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# Report the slacks after repair
+estimate_parasitics -placement
+utl::info FLW 845 [format "setup WNS at WC %.1f ps, hold WNS at BC %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene WC] max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene BC] min]]]
+report_checks -path_delay min -scenes BC

@@ -1,9 +1,5 @@
 # Clock tree preparation
 
-# Stitch the scan chains on the placed design, ahead of the tree builder's
-# own legalization
-source [file join [file dirname [info script]] scan_chains.tcl]
-
 # Take the SRAM clock pins off the clock net. The tree builder would give
 # the nine macros a tree of their own, clocked well before the registers;
 # they are hung on the register tree once it is built.

@@ -18,9 +18,11 @@ PATH_REPORTS := report-paths-func-WC-setup report-paths-func-BC-hold
 OWN_CHECKS := $(CLOCK_CORNERS) check-clock-bad check-routed check-routed-bad \
     $(LIBERTY_CORNERS) check-liberty-bad \
     reset-xcheck reset-xcheck-bad reset-xcheck-netlist reset-xcheck-netlist-bad scan-shift scan-shift-bad
-SIGNOFF_STEPS := $(VIEW_CORNERS) lef-keepout handoff signoff-run $(PORT_CORNERS) report-cells $(PATH_REPORTS) $(OWN_CHECKS)
+SIGNOFF_STEPS := $(VIEW_CORNERS) lef-keepout handoff signoff-run $(PORT_CORNERS) report-cells hold-classes $(PATH_REPORTS) \
+    $(OWN_CHECKS)
 
-.PHONY: signoff signoff-scripts signoff-run lef-keepout handoff $(VIEW_CORNERS) $(HANDOFF_SDC) $(PORT_CORNERS) report-cells $(PATH_REPORTS) $(OWN_CHECKS)
+.PHONY: signoff signoff-scripts signoff-run lef-keepout handoff $(VIEW_CORNERS) $(HANDOFF_SDC) $(PORT_CORNERS) report-cells hold-classes \
+    $(PATH_REPORTS) $(OWN_CHECKS)
 
 # Print each step's outcome from its marker, and fail when one is missing
 define summary
@@ -119,6 +121,12 @@ report-cells:
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/report_cells.tcl CORNER=BC \
 	    RUN_LOG_NAME_STEM=report_cells ROUTED_ODB=$(abspath $(ROUTED)) ROUTED_SPEF=$(abspath $(ROUTED_SPEF)) \
 	    MODE_SDC=$(CURDIR)/constraints/bellbird_dwc.func.sdc CELL_REPORT=$(abspath $(REPORTS))/cells.tsv
+	@touch $(CHECKS)/$@.passed
+
+# hold buffers by class: scan hop, scan pin, SRAM pin and logic by unit
+hold-classes:
+	@mkdir -p $(CHECKS) $(REPORTS)
+	HOLD_ODB=$(abspath $(ROUTED)) $(OPENROAD) flow/hold_classes.tcl | tee $(REPORTS)/hold_classes.txt
 	@touch $(CHECKS)/$@.passed
 
 # worst paths in func, at sign-off's corners
