@@ -151,3 +151,92 @@ in the RTL, while those to the grid and the LEF belong to the layout flow.
        10 x 10 um dummy sensor there.
      - ``make lef-keepout`` on the abstract of routed run 8 (the sensor
        fits), and its bad case ``tests/cases/lef_keepout_bad.lef``
+
+Release 1.1 change review
+-------------------------
+
+Release 1.1 shares one requantizer lane among the column slots and stitches
+the scan chains by clock leaf. The plan's release 1.1 changes were reviewed
+in the same way before the RTL changed, by working cases through the new
+requantizer, the chain order and the outline (findings T1 to T3). Three
+more faults came out of the build and its proofs (T4 to T6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 30 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - T1. The shared lane put two 8:1 selects in front of the 33-bit bias
+       add
+     - K = 7 or 31, H = 2, setup at SS. The lane takes channel c of slot s,
+       so its sum and its bias each come through an 8:1 select in the add's
+       cycle. Placement run 3 of release 1.0 failed by 86 ps with only a 2:1
+       select there.
+     - Serious
+     - An operand register ahead of each lane holds the chosen sum with its
+       bias, scale and shift, and the scale and shift travel down the lane
+       as values. The lane has six stages, and a beat reaches the FIFO at
+       most 4H / L = 8 cycles later than in release 1.0.
+     - Placed setup at SS (run 9, the lane's worst path +10.8 ps with ideal
+       clocks), routed setup at SS (Release 1.1 record)
+   * - T2. Chains ordered from late to early leaves start on the latest
+       leaf
+     - Run 8's worst hold, +2.6 ps at FF, is ``scan_in[0]`` to its chain
+       head, timed from the mean arrival. Sorted by falling arrival, a chain
+       over the line banks starts about 23 ps after the mean, about -20 ps
+       before repair.
+     - Minor
+     - Each chain starts on the second latest leaf at or before the mean
+       and ends on the latest, with one wrap from the earliest leaf to the
+       latest. The stitching stage stops on a chain that starts or ends
+       after the mean.
+     - The stitching stage's order check on run 9 (heads and tails 0.1 to
+       14.7 ps before the mean at FF) and its bad order, hold at FF in both
+       modes (Release 1.1 record)
+   * - T3. The chains cannot keep 544 and 545 flip-flops
+     - Three lanes of about 363 flip-flops and the 212-bit select register
+       go, and about 130 bits of slot and tags come, so about 1,100 scan
+       flip-flops fewer.
+     - Minor
+     - The 15 ``clk`` chains stay balanced within one flip-flop at their
+       new length, 475 or 476 on run 9, and the order check fails on an
+       imbalance.
+     - The scan shift simulation through every chain on the final netlist
+       (Release 1.1 record)
+   * - T4. A chain that ends after the mean leaves the ``scan_out`` window
+     - The first order wrapped once and ended on the earliest leaf after the
+       mean. On the 1.1 netlist the first region had no leaf between the
+       mean and 30.4 ps after it, so ``scan_out[0]`` came from a register
+       30.4 ps after the mean at FF, against the clocks check's 30 ps.
+     - Serious
+     - The chain now ends on the latest leaf at or before the mean, and
+       starts on the second latest. The columns lean until each holds two
+       such leaves.
+     - The order check (fails on a tail after the mean)
+   * - T5. The slot queue's coding stopped sign-off's mutant analysis
+     - The first 1.1 RTL kept the slots in an array written on a gated
+       clock each. Yosys read it as a memory with two write clocks, which
+       sign-off's prover cannot model, so three survivors that only change
+       a RAM's idle pins or invert an address bit at every access were no
+       longer set aside. The bar fell to 83% of 30.
+     - Serious
+     - The slots and the fill-order queue are vectors of registers.
+     - Sign-off's ``mutants`` check (28 of 30, 18 of 20)
+   * - T6. Mutant 10 escapes the locked bench
+     - Stolen cycles hold back lane 1's last read of a pass, so slot 1
+       fills in the cycle that slot 0 drains. With the queue's write index
+       for slot 0 stuck, slot 0 issues twice and 14 of 2,752 results of the
+       long case at 50% input duty are wrong. No run of the locked bench
+       steals cycles there.
+     - Serious
+     - The design is right, and the RTL's slot assertion fires on the
+       mutant. An extra bench runs the locked bench on the long case with
+       random stream duties (seeds 4 and 8) and catches the mutant. At a
+       release only the locked bench counts, so the mutant stays a listed
+       survivor until the bench's run list is renewed.
+     - Sign-off's ``mutants`` check with the extra bench,
+       ``scripts/prove_mutants.sh`` (witness of the changed results)

@@ -16,8 +16,11 @@ The top parameter ``H`` is the number of adjacent output columns computed
 side by side. The RTL accepts 1 to 3, and the block is built at ``H = 2``.
 The first synthesis gave 53,146 cells at ``H = 1``, 72,446 at ``H = 2`` and
 92,678 at ``H = 3`` (``runs/h_choice.rst``). ``H = 1`` misses both row goals
-(see `Cycle budget`_), so 2 is the smallest usable value. Figures on this page
-are for ``H = 2``.
+(see `Cycle budget`_), so 2 is the smallest usable value. With the shared
+requantizer lane of release 1.1, synthesis gives 38,873 cells at ``H = 1``,
+59,126 at ``H = 2`` and 85,429 at ``H = 3``, and the bench passes at all
+three (``scripts/h_range.sh`` runs it at 1 and 3). Figures on this page are
+for ``H = 2``.
 
 Units
 -----

@@ -28,10 +28,11 @@ if {![regexp {variable_1\s*:\s*total_output_net_capacitance;\s*index_1\s*\(\s*"(
 }
 set loads [lmap value [split $axis ,] {string trim $value}]
 
-# End the axis midway along its last step. Every output is driven by a
-# BUFx2, whose tables end at 92.16 fF in total. A quarter of that is left
-# for an output's own wire, so the model stops at 69.12 fF and gives each
-# output pin that load as its max_capacitance.
+# End the axis midway along its last step. Every output is driven by one
+# buffer, a BUFx2 or a larger one that repair chose, whose tables reach
+# 92.16 fF in total or further. A quarter of BUFx2's reach is left for an
+# output's own wire, so the model stops at 69.12 fF and gives each output
+# pin that load as its max_capacitance.
 set outputs [all_outputs]
 foreach port $outputs {
     set name [get_full_name $port]
@@ -41,8 +42,8 @@ foreach port $outputs {
             lappend drivers [[[$iterm getInst] getMaster] getName]
         }
     }
-    if {$drivers ne "BUFx2_ASAP7_75t_L"} {
-        puts "write_views: $name is driven by '$drivers', not by one BUFx2_ASAP7_75t_L"
+    if {[llength $drivers] != 1 || ![regexp {^BUFx([2-9]|[1-9][0-9])f?_ASAP7_75t_(L|R|SL)$} $drivers]} {
+        puts "write_views: $name is driven by '$drivers', not by one buffer of BUFx2's reach or more"
         exit 1
     }
 }
