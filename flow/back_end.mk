@@ -7,13 +7,15 @@ CTS_ARGS := -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75
     -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 
 # The tree and routing stages repair at the slow and the fast corner, and
-# flow/cts_post.tcl reads the SDC again once the tree is built.
+# flow/cts_post.tcl reads the SDC again once the tree is built. Repair keeps
+# 10% of slew in hand: routed run 9 came out 3% over the scan flops' 320 ps
+# at their scan enables, which global routing's estimate had met.
 BACK_END = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" CORNERS="WC BC" \
     WC_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
     BC_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
     PRE_CTS_TCL=$(CURDIR)/flow/cts_pre.tcl POST_CTS_TCL=$(CURDIR)/flow/cts_post.tcl \
     CTS_ARGS="$(CTS_ARGS)" SKIP_CTS_REPAIR_TIMING=1 BELLBIRD_FLOW_SDC=$(CURDIR)/constraints/bellbird_dwc.flow.sdc \
-    HOLD_SLACK_MARGIN=10 PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_pre.tcl
+    HOLD_SLACK_MARGIN=10 SLEW_MARGIN=10 PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/final_pre.tcl
 
 .PHONY: cts global-route route final
 

@@ -81,7 +81,9 @@ foreach entry $::sram_clocks {
         }
     }
 
-    # find the leaf's own buffer and the net that feeds it
+    # Find the leaf's own buffer and the net two levels above it. Fed from
+    # the leaf's own parent, the line banks' clocks came 10 to 15 ps after
+    # the latest registers of run 9 at SS, and set its skew.
     set leaf_buffer ""
     foreach iterm [$best getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -89,6 +91,11 @@ foreach entry $::sram_clocks {
         }
     }
     set parent [[$leaf_buffer findITerm A] getNet]
+    foreach iterm [$parent getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
+            set parent [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
 
     # place a twin of the leaf buffer just outside the pin's macro edge
     set buffer_name "clkbuf_sram_[string map {/ _ [ _ ] _ \\ {}} $name]"
@@ -114,6 +121,53 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(BELLBIRD_FLOW_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Delay the early leaves of clk
+# The tree builder left a few gated branches, capture and delay leaves
+# about 50 ps ahead of the median register at SS in run 9, which set a skew
+# of 101 ps. Each leaf whose registers arrive more than 30 ps before the
+# median, on placement estimates, gets one buffer between its driver and
+# its loads.
+set sinks {}
+foreach pin [all_registers -clock_pins -clock clk] {
+    lappend sinks [list [get_property $pin arrival_max_rise] $pin]
+}
+set sinks [lsort -real -index 0 $sinks]
+set threshold [expr {[lindex $sinks [expr {[llength $sinks] / 2}] 0] - 30.0}]
+set leaves [dict create]
+foreach entry $sinks {
+    lassign $entry arrival pin
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend leaves [$net getName] [list $arrival $pin]
+}
+set delayed 0
+dict for {name entries} $leaves {
+    set total 0.0
+    foreach entry $entries {
+        set total [expr {$total + [lindex $entry 0]}]
+    }
+    set mean [expr {$total / [llength $entries]}]
+    if {$mean >= $threshold} {
+        continue
+    }
+    set loads [lmap entry $entries {lindex $entry 1}]
+    set x 0
+    set y 0
+    foreach load $loads {
+        lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] lx ly
+        incr x $lx
+        incr y $ly
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {double($x) / [llength $loads] / $dbu}] [expr {double($y) / [llength $loads] / $dbu}]]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $loads \
+        -location $location -buffer_name clkdelay_$delayed -net_name clkdelay_net_$delayed
+    [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
+    utl::info FLW 846 [format "leaf %s: %d registers at %.1f ps, before %.1f ps, delayed" $name [llength $loads] $mean $threshold]
+    incr delayed
+}
+utl::info FLW 847 "$delayed early clk leaves delayed"
 estimate_parasitics -placement
 
 # Stitch the scan chains by clock leaf. The leaves and their arrivals exist
