@@ -38,10 +38,11 @@ endef
 # full sign-off
 # Every step runs whatever the others give, so the steps go to a second
 # make with -k, and the outcome is read from their markers at the end.
+# Four steps run at a time; each is one timing session or simulation.
 signoff: final
 	@rm -rf $(CHECKS)
 	@mkdir -p $(CHECKS)
-	-$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS)
+	-$(MAKE) --no-print-directory -k -j4 $(SIGNOFF_STEPS)
 	@verdict=$$(grep "^SIGNOFF" $(CHECKS)/signoff_run.log 2>/dev/null | tail -n 1); \
 	    echo "signoff: verdict $${verdict:-missing}"
 	$(call summary,signoff,$(SIGNOFF_STEPS))
@@ -99,8 +100,8 @@ lef-keepout: views-WC
 	@echo "lef-keepout: check_lef_keepout failed on the bad abstract, as it must"
 	@touch $(CHECKS)/$@.passed
 
-# sign-off command
-signoff-run:
+# sign-off command, which compares the hand-off views with views/
+signoff-run: handoff
 	@mkdir -p $(CHECKS)
 	signoff run signoff/bellbird_dwc.toml --out build/signoff | tee $(CHECKS)/signoff_run.log
 	@touch $(CHECKS)/$@.passed
@@ -227,7 +228,8 @@ reset-xcheck-netlist:
 	FLOW_HOME=$(FLOW_HOME) scripts/reset_xcheck.sh netlist $(FINAL_NETLIST)
 	@touch $(CHECKS)/$@.passed
 
-reset-xcheck-netlist-bad:
+# Each bad case shares its check's work folder, so it runs after it.
+reset-xcheck-netlist-bad: reset-xcheck-netlist
 	@mkdir -p $(TESTS) $(CHECKS)
 	python3 tests/cases/reset_xcheck_netlist_bad.py $(FINAL_NETLIST) $(TESTS)/reset_xcheck_netlist_bad.v
 	! FLOW_HOME=$(FLOW_HOME) scripts/reset_xcheck.sh netlist $(TESTS)/reset_xcheck_netlist_bad.v \
@@ -243,7 +245,7 @@ scan-shift:
 	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh $(FINAL_NETLIST) $(SCAN_CHAINS)
 	@touch $(CHECKS)/$@.passed
 
-scan-shift-bad:
+scan-shift-bad: scan-shift
 	@mkdir -p $(TESTS) $(CHECKS)
 	! FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh $(FINAL_NETLIST) $(SCAN_CHAINS) --break > $(TESTS)/scan_shift_bad.log
 	grep -q "bits wrong; FAIL" $(TESTS)/scan_shift_bad.log
