@@ -158,8 +158,8 @@ Release 1.1 change review
 Release 1.1 shares one requantizer lane among the column slots and stitches
 the scan chains by clock leaf. The plan's release 1.1 changes were reviewed
 in the same way before the RTL changed, by working cases through the new
-requantizer, the chain order and the outline (findings T1 to T3). Three
-more faults came out of the build and its proofs (T4 to T6).
+requantizer, the chain order and the outline (findings T1 to T3). Five
+more faults came out of the build and its proofs (T4 to T8).
 
 .. list-table::
    :header-rows: 1
@@ -240,3 +240,24 @@ more faults came out of the build and its proofs (T4 to T6).
        survivor until the bench's run list is renewed.
      - Sign-off's ``mutants`` check with the extra bench,
        ``scripts/prove_mutants.sh`` (witness of the changed results)
+   * - T7. The 1.1 tree missed the skew target at SS and TT
+     - Routed run 9 at SS. The result FIFO's gated entries, the line
+       buffer's capture leaves and the MAC's channel 2 sums of lane 1
+       arrived at 235 to 246 ps, and the line banks' clocks and the
+       register tree's last leaves at 310 to 327 ps. Skew was 101.3 ps at
+       SS and 85.4 ps at TT against 80 ps.
+     - Serious
+     - After the tree is built, each clk leaf more than 30 ps before the
+       median register on placement estimates gets one buffer between its
+       driver and its loads, and each SRAM clock buffer hangs from the net
+       two levels above its nearest leaf.
+     - ``make check-clock-WC``, ``-TC``, ``-BC`` on run 10 (Release 1.1
+       record)
+   * - T8. Scan enable slew broke the kit's limit after routing
+     - Routed run 9 at SS. 26 scan enable pins of the requantizer's slot
+       flip-flops saw 330 ps against 320 ps, which repair had met on global
+       route estimates.
+     - Serious
+     - Repair in the tree and global route stages keeps 10% of slew in
+       hand.
+     - Sign-off's ``electrical`` check on run 10

@@ -365,6 +365,18 @@ be seen. ``hold_we`` and ``hold_addr`` reset to 0, so a stray access after
 ``reg_rst_n`` is a read. ``reg_ack`` comes from a register whose reset takes
 priority.
 
+One exception lies inside ``clk``. The kernel loader's word register never
+loads on an edge at which the kernel store writes, because ``krn_ready``
+stays low from the write's grant until the write is done. The functional
+constraints therefore check the hold of the 256 write data paths against
+the edge before the write, and the shift constraints drop their hold, since
+``test_mode`` holds the kernel store's enable low. Both are proved with
+ABC's pdr on the loader and the store with free grants
+(``scripts/prove_exceptions.sh``), and each proof fails on its bad case.
+Without them, repair put 1,621 hold buffers on those paths in run 8. A core
+reset during a write may store a mixed word, in the half that the reset
+drops.
+
 Resets
 ~~~~~~
 
@@ -599,28 +611,31 @@ placed the 1.1 floorplan unchanged, and the floorplan check passes on it
 Where the cells go
 ~~~~~~~~~~~~~~~~~~
 
-The routed design of run 8 holds 79,560 standard cells, without taps,
-fill and decaps (``make report-cells``), against the estimate of 50,000. Two parts account for most of the
-excess over the estimate, and both are left in the design for a later
-release.
+The routed design of run 8, release 1.0, held 79,560 standard cells,
+without taps, fill and decaps (``make report-cells``), against the estimate
+of 50,000. Two parts accounted for most of the excess, and release 1.1
+removes both.
 
-* The requantizer holds 20,552 cells, nearly all of them in its four
-  lanes. At ``H = 2`` the array delivers at most one channel result a
-  cycle, so the lanes run at a quarter of their rate, and one lane that
-  serves the four channels in turn would keep up (Choice of H from the first
-  synthesis). That would save about 15,000 cells.
-* Timing repair added 6,001 hold buffers. 3,781 of them lie on the scan
-  path, between one flip-flop's output and the scan input of the next
-  flip-flop of its chain, a path with no logic. The chains are stitched by
-  location, so neighbours on a chain can hang on different leaves of the
-  clock tree, whose arrivals at FF spread over 56 ps. The gated and the
-  ungated registers of ``clk`` arrive 181.3 ps and 190.1 ps after the edge
-  on average at FF, so the two branches themselves part by only 9 ps.
-  Stitching each chain by clock leaf once the tree is built should remove
-  most of these buffers. It has not been tried. Of the rest, 780 drive SRAM
-  pins directly, since the SRAM views ask for 50 ps of hold, and 1,440
-  drive logic gates, 868 of them in the kernel loader, whose paths were not
-  traced to their ends.
+* The requantizer held 20,552 cells, nearly all of them in its four lanes,
+  which ran at a quarter of their rate at ``H = 2``. Release 1.1 shares one
+  lane among the column slots, and the requantizer of run 10 holds 6,736
+  cells.
+* Timing repair added 6,001 hold buffers. 3,809 of them lay on scan hops,
+  between one flip-flop's output and the next flip-flop's scan input,
+  because the chains were stitched by location across clock leaves whose
+  arrivals at FF spread over 56 ps. 1,621 more lay on the 256 paths from
+  the kernel loader's word register to the kernel store's write data, where
+  the SRAM asks for 50 ps of hold and the word's clock gates arrive 20 to
+  50 ps before the SRAM's clock at FF. The chains are now stitched by clock
+  leaf, and the write data's hold is checked against the edge before the
+  write, which the RTL guarantees (Clocks, above). Run 10 has 955 hold buffers,
+  273 of them on scan hops and 39 at SRAM pins.
+
+Run 10 holds 60,002 standard cells: 38,471 in the MAC array, 6,736 in the
+requantizer, 3,189 in the line buffer, 2,634 in the kernel loader, 2,292 in
+the sequencer, 1,368 in the clock tree and the rest in the FIFOs, the
+register file and the top. The MAC array's 64 multipliers of 8 x 8 bits
+and their adder trees now hold most of the excess over the estimate.
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
@@ -792,9 +807,24 @@ The built tree uses SLVT ``BUFx16f`` and ``BUFx12f`` stages under a
 ``BUFx24`` root, and the tree builder delays the ungated registers to match
 the gated branches. The SRAM clock pins are taken off the clock net before
 the tree is built, because the builder would give them a separate tree, and
-each is then driven by a leaf buffer of its own beside the pin. On the routed
+each is then driven by a buffer of its own beside the pin. On the routed
 run 8, the insertion delay was 294.0 ps at SS and 204.3 ps at FF, and the
 skew 74.1 ps and 61.4 ps. The SLVT share of the cells was 2.0%.
+
+The tree of release 1.1 spreads wider. On run 9 the result FIFO's gated
+entries, the line buffer's capture leaves and some MAC sum leaves arrived
+at 235 to 246 ps at SS, and the line banks' clocks and the register tree's
+last leaves at 310 to 327 ps, so skew was 101.3 ps at SS and 85.4 ps at
+TT. Once the tree is built, the flow now delays each ``clk`` leaf that
+arrives more than 30 ps before the median register, on placement
+estimates, by one ``BUFx12f`` between its driver and its loads (133 leaves),
+and hangs each SRAM clock buffer from the net two levels above its nearest
+leaf. On run 10 the insertion delay is 321.6 ps at SS, 257.2 ps at TT and
+226.2 ps at FF, and the skew 97.3 ps, 84.3 ps and 79.4 ps, which still
+misses the 80 ps at SS and TT. The earliest registers are now the MAC
+array's kernel delay registers, whose leaves the placement estimates did
+not put among the early ones, and the latest the requantizer's stage tags.
+The SLVT share is 2.2%.
 
 The SRAM pins are 0.024 um squares on M4, which the detailed router reaches
 only when they lie on M4 tracks. Each SRAM is therefore moved inward from

@@ -15,3 +15,4 @@ run7,First route attempt,GDS,2,73098,79489,28644,57.1,13.9,0.0,3.6,0,0,0.52,0.66
 run7r,Sign-off from a fresh clone,GDS,2,73098,79489,28644,57.1,13.9,0.0,3.6,0,0,0.52,0.66,run 7 rebuilt by make signoff in a fresh clone; equal netlist and DEF; SIGNOFF PASS and 22 of 22 own steps
 run8,Sign-off of run 8,GDS,2,73098,79560,28644,57.1,9.1,0.0,2.6,0,0,0.52,0.66,scan buffers at the ports; worst output transition 77.1 ps at SS; insertion 294.0 ps and skew 74.1 ps at SS; 6001 hold buffers
 run8r,Sign-off of run 8,GDS,2,73098,79560,28644,57.1,9.1,0.0,2.6,0,0,0.52,0.66,run 8 rebuilt by make signoff in a fresh clone of 21ef071; equal netlist and DEF; steps again at 0fc8634: SIGNOFF PASS and 0 of 28 own steps failed
+run9,Release 1.1,GDS,2,59126,60137,25218,56,1.5,0.0,0.0,0,0,0.49,0.48,first build of the 1.1 RTL; chains by clock leaf; write data hold multicycle; 1231 hold buffers; skew 101.3 ps at SS and 85.4 ps at TT over 80; 26 scan enable pins at 330 ps over 320

@@ -9,93 +9,100 @@ holds two kernel groups. The block is built at H = 2 output columns per pass.
 
 ![Routed layout](runs/bellbird_dwc_routed.png)
 
-The picture is the routed design of run 8, release 1.0, without the supply
-grid. The kernel store is on the west edge and the eight line banks stand
-on the south edge.
+The picture is the routed design of run 10, the candidate for release 1.1,
+without the supply grid. The kernel store is on the west edge and the eight
+line banks stand on the south edge.
 
 ## Status
 
-### Release 1.0
+### Release 1.1: not released
 
-Release 1.0 is run 8. Every figure below comes from it. A fresh clone of
-commit 21ef071 with an empty build folder rebuilt it from the RTL to the GDS
-with `make signoff`, identical to the working build in netlist and DEF. Its
-sign-off run failed only `rebuilt`, because OpenSTA had written two pins'
-arcs in another order. Commit 0fc8634 sorts them, and `make signoff` ran
-again in that clone at 0fc8634, with nothing rebuilt. It gave SIGNOFF PASS
-in both modes at every corner, and 0 of its 28 steps failed. Later commits
-change only documents and records. In the working checkout, which holds the
-locked limits, `signoff run signoff/bellbird_dwc.toml --release` on that
-clone's build gave SIGNOFF PASS with 30 checks passed and the lock
-compared. `signoff/pending` is empty. CI from a clean clone of 0fc8634 with
-an empty HOME passed 18 steps and failed none. The release record (Release
-1.0) gives the tool's own lines, the own steps' lines and the targets
-against the figures, and Sign-off of run 8 compares run 8 with run 7.
+Release 1.1 shares one requantizer lane among the column slots, stitches
+the scan chains by clock leaf once the tree is built, checks the kernel
+write data's hold against the edge before the write, and derives the
+outline again. Run 10 is its candidate, built in a working folder at
+commit 5abf59b, whose views and sign-off figures are committed. It is
+not released, for two reasons:
 
-Closed in this release:
+- The skew of `clk` misses the specification's 80 ps at SS (97.3 ps) and
+  TT (84.3 ps), and meets it at FF (79.4 ps). The 1.1 tree spreads wider
+  than release 1.0's: the MAC array's kernel delay registers and the
+  result FIFO's gated entries arrive first, and the requantizer's stage
+  tags and the register tree's last leaves last. Run 10 delays the early
+  leaves by one buffer and feeds the SRAM clocks from higher up, which
+  took 4 ps off run 9's 101.3 ps at SS. This is the first of the attempts
+  that the target still needs (Release 1.1, in `runs/`).
+- No `make signoff` has run from a fresh clone of a 1.1 commit, and
+  `signoff run signoff/bellbird_dwc.toml --release` has not run on 1.1.
 
-- Every output's transition at the specification's 10 fF is within the
-  kit's 320 ps at every corner, with the worst at 77.1 ps at SS
-  (`reg_rdata[2]`). Both mode SDCs set the limit, and sign-off's electrical
-  check judges it. Each scan chain has a buffer just inside each of its two
-  pins. Run 7's `scan_out[14]` reached 363 ps and fails the same check.
-- The hand-off SDCs carry sign-off's port budgets, each with its reference
-  register. Before, they were written as if the tree were not built and
-  gave the budgets from the ideal clock edge.
-- The mutant proofs are decided by z3 and ABC's pdr, with no Yices engine,
-  and mutant 8 now has a proof (Known weaknesses).
-- The records give the worst paths (Worst paths of run 8), and the plan
-  states the measured size (Sizes and margins).
+Run 10's build folder was lost with its machine before its sign-off record
+was complete. Of `signoff run --record` on it, `rebuilt`, `electrical` and
+`slack` had passed; the rest is not recorded.
 
-Open: the known weaknesses and the known area gaps further down, each with
-its figure and its cause. None of them fails a check or a target.
-
-| Target (specification) | Limit | Measured | Run |
+| Figure | Limit | Release 1.0 (run 8) | Release 1.1 candidate (run 10) |
 |---|---|---|---|
-| Row cycles at K = 7, H = 2 | at most 420 | 384 | bench `test=workload` on the RTL, sign-off of run 8 |
-| Row cycles at K = 31, H = 2 (first row after K = 7 included) | at most 4,400 | 4,225 | same |
-| Setup slack at SS, extracted, 5% OCV, 30 ps uncertainty | 0 or more | +9.1 ps (`func`) | run 8, sign-off |
-| Hold slack at FF, extracted | 0 or more | +2.6 ps (`func` and `shift`) | run 8, sign-off |
-| Insertion delay of `clk`, SS / TT / FF | at most 350 ps | 294.0 ps / 233.5 ps / 204.3 ps | run 8, `make check-clock-WC`, `-TC`, `-BC` |
-| Skew of `clk`, SS / TT / FF | at most 80 ps | 74.1 ps / 64.8 ps / 61.4 ps | run 8, same |
-| SLVT share of standard cells | at most 32% | 2.0% | run 8, same |
-| Output transition at 10 fF, SS / TT / FF | at most 320 ps (the kit's) | 77.1 ps / 51.5 ps / 38.0 ps | run 8, sign-off and `make report-ports-WC`, `-TC`, `-BC` |
-| Starting utilization | 54% | 54.01% | run 8, `make check-floorplan` |
-| Outline | at most 29,392 um2 | 195.050 x 150.685 um, 29,391 um2, aspect 1.294 | run 8, sign-off |
-| Cells | about 50,000 (ceiling 100,000) | 73,098 synthesized, 79,560 routed (no taps, fill or macros) | run 8, `make report-cells` |
-| Bank read to accumulator | at most 8 cycles | 6 in every lane | `make check-depth` |
-| Static IR drop at TT with the workload's activity (estimate) | at most 3% | 0.52% VDD, 0.66% VSS | run 8, sign-off |
-| Power at TT, workload (estimate) | | 79.3 mW, 47.5 mW of it in the SRAMs | run 8, sign-off |
-| Result pins on the tracks of their activation pins | every pin | 34 of 34 | run 8, `make check-routed` |
-| Liberty arcs against the block's own timing, SS / TT / FF | within 5 ps | 3.91 ps / 3.54 ps / 3.60 ps worst | run 8, `make check-liberty-WC`, `-TC`, `-BC` |
-| DRC and routing | no marker beyond a stock block's | 0 violations | run 8, sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95% | run 8, sign-off |
-| Line and branch coverage | 90% | 100%, 99.4% | run 8, sign-off |
+| Synthesized cells at H = 2 | | 73,098 | 59,126 |
+| Routed standard cells (no taps, fill or macros) | about 50,000 (ceiling 100,000) | 79,560 | 60,002 |
+| Requantizer cells | | 20,552 | 6,736 |
+| Hold buffers | | 6,001 | 955 |
+| Hold buffers on scan hops | | 3,809 | 273 |
+| Die | at most 29,392 um2 (1.0), 25,933 um2 (1.1) | 195.050 x 150.685 um, 29,391 um2 | 183.196 x 141.558 um, 25,933 um2 |
+| Utilization after repair | | 57% | 56% |
+| Setup slack at SS, extracted | 0 or more | +9.1 ps | +9.8 ps (own report; sign-off's not recorded) |
+| Hold slack at FF, extracted | 0 or more | +2.6 ps | not recorded |
+| Insertion delay of `clk`, SS / TT / FF | at most 350 ps | 294.0 / 233.5 / 204.3 ps | 321.6 / 257.2 / 226.2 ps |
+| Skew of `clk`, SS / TT / FF | at most 80 ps | 74.1 / 64.8 / 61.4 ps | 97.3 / 84.3 / 79.4 ps (missed at SS and TT) |
+| SLVT share of standard cells | at most 32% | 2.0% | 2.2% |
+| Worst output transition at 10 fF, SS / TT / FF | at most 320 ps (the kit's) | 77.1 / 51.5 / 38.0 ps | 291.9 / 245.5 / 223.8 ps (`krn_ready`) |
+| Row cycles at K = 7 / K = 31, H = 2 | at most 420 / 4,400 | 384 / 4,225 | 384 / 4,225 |
+| Power at TT, workload (estimate) | | 79.3 mW | not recorded |
+| Leakage at TT (estimate) | | 1.32 mW | not recorded |
+| Static IR drop at TT (estimate) | at most 3% | 0.52% VDD, 0.66% VSS | not recorded |
+| Liberty arcs against the block, SS / TT / FF | within 5 ps | 3.91 / 3.54 / 3.60 ps | not recorded |
+| Mutants caught by the locked bench | 85% of 30, 70% of 20 | 93.3%, 95% | 93.3%, 90% |
+| Line and branch coverage | 90% | 100%, 99.4% | 100%, 99.5% |
 
 Figures that include the SRAMs rest on their typical-only views and are
-estimates.
+estimates. The release 1.1 record in `runs/` gives cells by unit, hold
+buffers by class and the worst paths of both releases.
 
-To rebuild and check the release from a fresh clone, run `make signoff`
-(about two and a half hours on eight threads). To compare the locked
-limits as well, run `signoff run signoff/bellbird_dwc.toml --release` on
-that build in a checkout that holds them. `scripts/ci.sh` runs the shorter
-checks that CI runs.
+### Release 1.0
+
+Release 1.0 is run 8, at commit 0fc8634. A fresh clone of commit 21ef071
+with an empty build folder rebuilt it from the RTL to the GDS with `make
+signoff`, and at 0fc8634 `make signoff` ran again in that clone with
+nothing rebuilt: SIGNOFF PASS, and 0 of its 28 own steps failed.
+`signoff run signoff/bellbird_dwc.toml --release` on that build passed 30
+checks with the lock compared. The commits up to f84c751 change only
+documents and records. To rebuild release 1.0, run `git checkout 0fc8634`
+in a fresh clone and then `make signoff` (about two and a half hours on
+eight threads). The release 1.0 record and Sign-off of run 8, in `runs/`,
+give its figures.
 
 ## RTL freeze
 
-The RTL is frozen at the netlist of placement run 6, which runs 7 and 8
-also use. At 54% starting utilization it gave a die of 195.050 um x
-150.685 um (29,391 um2), which the locked limits now hold as a goal. A later
-RTL change needs a reason from a report, a review finding or a failing test.
+Release 1.0 froze the RTL at the netlist of placement run 6, which runs 7
+and 8 also use. At 54% starting utilization it gave a die of 195.050 um x
+150.685 um (29,391 um2), which the locked limits hold as a goal.
+
+Release 1.1 froze the RTL again, with one requantizer lane shared among
+the column slots. The reason is the cell report of run 8, whose four lanes
+held 20,552 cells and ran at a quarter of their rate (Sizes and margins, in
+the plan). Its 59,126 synthesized cells gave a die of 183.196 um x
+141.558 um (25,933 um2) at the same 54% and aspect, and
+`signoff/bellbird_dwc.toml` holds that area as a second `die_area_um2`
+goal beside the locked one. A later RTL change needs a reason from a
+report, a review finding or a failing test.
 
 ## Using the repository
 
 The tools the project needs are the installed `signoff` command (the sign-off
 checks), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys, Verilator,
 Icarus Verilog, SymbiYosys with z3, ABC and Yices, and Python 3 with NumPy.
-`build/` holds every result and can be a link to a cache folder. On eight threads, `make signoff` from a fresh
-clone takes about two and a half hours, an hour of it in detailed routing,
-which needs about 27 GB of memory.
+`build/` holds every result and can be a link to a cache folder. On eight
+threads the build of release 1.1 to GDS takes about 80 minutes, 50 of them
+in detailed routing, which needs about 22 GB of memory, and the sign-off
+steps about an hour more.
 
 | Command | What it does |
 |---|---|
@@ -105,8 +112,11 @@ which needs about 27 GB of memory.
 | `make signoff` | Rebuilds everything to GDS, writes the hand-off views, runs `signoff run signoff/bellbird_dwc.toml` and every own check with its failing case, and fails when any own check fails |
 | `make handoff` | Writes GDS, LEF, the Liberty models (a max and a min file at each of SS, TT and FF), netlist, SPEF, both mode SDCs and the scan chain order into `build/flow/handoff`, after `make final` |
 | `make signoff-scripts` | The own checks alone, on the results that exist |
-| `make report-ports-WC`, `report-cells`, `report-paths-func-WC-setup` | Reports on the routed block, which `make signoff` writes: port transitions and input loads at a corner, cells by unit and hold buffers, worst paths in `func` |
-| `scripts/prove_mutants.sh` | The proofs that the surviving mutants cannot change the outputs, each with its failing case |
+| `make global-route` | The flow through global routing, to judge a change before detailed routing |
+| `make report-ports-WC`, `report-cells`, `hold-classes`, `report-paths-func-WC-setup` | Reports on the routed block, which `make signoff` writes: port transitions and input loads at a corner, cells by unit, hold buffers by class (scan hop, scan pin, SRAM pin, logic by unit), worst paths in `func` |
+| `scripts/prove_mutants.sh` | The proofs and simulation witnesses for the surviving mutants, each with its failing case |
+| `scripts/prove_exceptions.sh` | The proofs of the kernel write data's timing exceptions, each with its failing case |
+| `scripts/h_range.sh` | The bench at H = 1 and H = 3, with a failing case on a broken lane |
 | `signoff run signoff/bellbird_dwc.toml --only lock,design,bench` | The testbench on the RTL |
 | `python3 model/gen_cases.py` | Regenerates the test cases in `tests/cases/` |
 
@@ -177,4 +187,4 @@ below are left for a later release (Sizes and margins, in the plan).
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/integration.rst`: notes for the NPU integrator.
 - `runs/`: the run table and a record of each run that decided something.
-- `views/`: the hand-off Liberty models and LEF abstract of run 8.
+- `views/`: the hand-off Liberty models and LEF abstract of the newest signed run.
