@@ -42,7 +42,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.inputs
 final: $(RESULTS)/6_final.gds
 
 $(STAMPS)/final.inputs: $(RESULTS)/5_route.odb FORCE
-	$(call stamp,$(RESULTS)/5_route.odb flow/final_pre.tcl flow/back_end.mk,H=$(H) $(DONT_USE))
+	$(call stamp,$(RESULTS)/5_route.odb flow/final_pre.tcl flow/clock_eco.tcl flow/back_end.mk,H=$(H) $(DONT_USE))
 
 $(RESULTS)/6_final.gds: $(STAMPS)/final.inputs
 	$(BACK_END) do-finish do-gds

@@ -4,3 +4,7 @@
 # analysis (PSM-0021). Take the values of the platform's extraction rules.
 set_layer_rc -layer M8 -resistance 8.45e-3
 set_layer_rc -layer M9 -resistance 8.89e-3
+
+# Balance the clk leaves on the routed wires before the final database is
+# written (flow/clock_eco.tcl)
+source [file join [file dirname [info script]] clock_eco.tcl]
