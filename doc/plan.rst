@@ -826,6 +826,31 @@ array's kernel delay registers, whose leaves the placement estimates did
 not put among the early ones, and the latest the requantizer's stage tags.
 The SLVT share is 2.2%.
 
+The estimates before routing cannot rank the leaves well enough: on run
+10 the kernel delay registers' leaves arrived 224.3 ps at SS after routing
+and about 269 ps on placement estimates. The last step of the tree
+therefore works on the routed wires. In the final stage, between the
+fill and the final report, ``flow/clock_eco.tcl`` extracts the routed
+parasitics in a session of its own and reads every ``clk`` sink's late
+and early arrival at SS and FF, without the derates. It slows each leaf
+with a sink whose early arrival lies more than 70 ps before the latest
+late arrival, the measure of the own clock check, by swapping its
+driver's threshold voltage from SLVT to LVT and then to RVT. A driver
+above the leaves takes the swap once no leaf below it can, provided every
+sink below it arrives at least 8 ps before the latest. The swap keeps the
+cell's footprint and pins, so no wire changes. A swap that makes any sink
+later than the latest one at SS or FF is taken back, and so is the lowest
+swap on the clock path of a new setup or hold miss. The clock gates are
+left alone, because ``ICGx1``'s RVT flavour is no slower than its LVT one
+at SS. The stage writes its swaps as a script, which the final report's
+session checks and applies before it writes the final database:
+extraction drops the router's patch wires from the database it runs on.
+At one BUFx16f leaf of run 10 the swap to LVT added 5.3 ps at SS and
+2.0 ps at FF, and the swap on to RVT 8.7 ps and 3.7 ps. The 10 ps left
+below the specification's 80 ps cover TT, which the stage does not
+load, and a sink's early arrival lies 12 to 20 ps before its late one at
+SS on this routing.
+
 The SRAM pins are 0.024 um squares on M4, which the detailed router reaches
 only when they lie on M4 tracks. Each SRAM is therefore moved inward from
 its core edge by less than one M4 pitch (0.048 um), so that its pin centres

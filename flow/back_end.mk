@@ -44,5 +44,11 @@ final: $(RESULTS)/6_final.gds
 $(STAMPS)/final.inputs: $(RESULTS)/5_route.odb FORCE
 	$(call stamp,$(RESULTS)/5_route.odb flow/final_pre.tcl flow/clock_eco.tcl flow/back_end.mk,H=$(H) $(DONT_USE))
 
+# The final stage runs as the platform's do-finish does, with the clock
+# skew ECO between the fill and the final report (flow/clock_eco.tcl).
+CLOCK_ECO_SWAPS := $(RESULTS)/6_clock_eco_swaps.tcl
+
 $(RESULTS)/6_final.gds: $(STAMPS)/final.inputs
-	$(BACK_END) do-finish do-gds
+	$(BACK_END) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(BACK_END) run RUN_SCRIPT=$(CURDIR)/flow/clock_eco.tcl RUN_LOG_NAME_STEM=6_0_clock_eco CLOCK_ECO_SWAPS=$(CLOCK_ECO_SWAPS)
+	$(BACK_END) CLOCK_ECO_SWAPS=$(CLOCK_ECO_SWAPS) do-6_report elapsed do-gds
