@@ -158,8 +158,8 @@ Release 1.1 change review
 Release 1.1 shares one requantizer lane among the column slots and stitches
 the scan chains by clock leaf. The plan's release 1.1 changes were reviewed
 in the same way before the RTL changed, by working cases through the new
-requantizer, the chain order and the outline (findings T1 to T3). Five
-more faults came out of the build and its proofs (T4 to T8).
+requantizer, the chain order and the outline (findings T1 to T3). Six
+more faults came out of the build and its proofs (T4 to T9).
 
 .. list-table::
    :header-rows: 1
@@ -250,8 +250,12 @@ more faults came out of the build and its proofs (T4 to T8).
      - After the tree is built, each clk leaf more than 30 ps before the
        median register on placement estimates gets one buffer between its
        driver and its loads, and each SRAM clock buffer hangs from the net
-       two levels above its nearest leaf.
-     - ``make check-clock-WC``, ``-TC``, ``-BC`` on run 10 (Release 1.1
+       two levels above its nearest leaf. That took 4 ps off at SS on run
+       10 (97.3 ps), since the estimates ranked the leaves differently from
+       the routing. The final stage then slows the early leaves on the
+       routed parasitics by threshold voltage swaps of their drivers
+       (``flow/clock_eco.tcl``).
+     - ``make check-clock-WC``, ``-TC``, ``-BC`` on run 11 (Release 1.1
        record)
    * - T8. Scan enable slew broke the kit's limit after routing
      - Routed run 9 at SS. 26 scan enable pins of the requantizer's slot
@@ -261,3 +265,15 @@ more faults came out of the build and its proofs (T4 to T8).
      - Repair in the tree and global route stages keeps 10% of slew in
        hand.
      - Sign-off's ``electrical`` check on run 10
+   * - T9. The clock ECO's extraction stripped the router's patch wires
+     - Run 11's first final database. The ECO extracted parasitics in the
+       final report's session before the database was written, and
+       extraction drops the patch wires from the database it runs on.
+       Sign-off's ``routing`` check then read 15,526 M2 minimum-area
+       markers, and ``drc`` and ``lvs`` found nine wires of the database
+       missing from the GDS.
+     - Serious
+     - The ECO runs in a session of its own and writes its swaps as a
+       script, which the final report's session checks and applies before
+       it writes the final database.
+     - Sign-off's ``routing``, ``drc`` and ``lvs`` checks on run 11

@@ -839,8 +839,15 @@ driver's threshold voltage from SLVT to LVT and then to RVT. A driver
 above the leaves takes the swap once no leaf below it can, provided every
 sink below it arrives at least 8 ps before the latest. The swap keeps the
 cell's footprint and pins, so no wire changes. A swap that makes any sink
-later than the latest one at SS or FF is taken back, and so is the lowest
-swap on the clock path of a new setup or hold miss. The clock gates are
+later than the latest one at SS or FF is taken back. The swaps then mend
+the setup and hold misses they cause, with 2 ps of setup and 3 ps of
+hold in hand for the gap between the stage's two-corner session and
+sign-off's timing: a miss first slows the leaf on its other side, the
+capturing leaf of a setup miss or the launching leaf of a hold miss, and
+where that leaf cannot move it takes the lowest swap on its own side one
+step back. The port budgets count from the register nearest the mean
+clock arrival, which sign-off finds again after the swaps, so port paths
+are judged with the mean's move added. The clock gates are
 left alone, because ``ICGx1``'s RVT flavour is no slower than its LVT one
 at SS. The stage writes its swaps as a script, which the final report's
 session checks and applies before it writes the final database:

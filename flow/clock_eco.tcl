@@ -7,25 +7,38 @@
 # placement estimate had them, and set a skew of 97.3 ps. This stage reads
 # the routed wires' parasitics and slows each early leaf by a threshold
 # voltage swap of its driver, from SLVT to LVT to RVT, which keeps the
-# cell's footprint and pins, so no wire changes. A driver whose leaves
-# stay early once it is at RVT passes the swap on to the driver above it.
-# A swap that makes a leaf later than the latest sink at SS or FF, or that
-# leaves a setup or hold miss, is taken back.
+# cell's footprint and pins, so no wire changes. A driver above the leaves
+# takes a swap once no leaf below it can, if every sink below it stays
+# well before the latest. A swap that makes any sink later than the latest
+# sink at SS or FF is taken back.
+#
+# The swaps then mend the setup and hold misses they cause, within margins
+# that cover the gap between this session and sign-off's timing: each miss
+# first slows the leaf on its other side (the capturing leaf of a setup
+# miss, the launching leaf of a hold miss), and where that leaf cannot move
+# it takes the lowest swap on its own side one step back. Port paths are
+# judged with the move of the mean clock arrival, from which sign-off
+# counts the port budgets once it reads the constraints again.
+#
+# Arrivals are read with the flow constraints' derates and divided by
+# them, so that the window is the one that the own clock check measures:
+# the latest late arrival less the earliest early one. At SS a sink's
+# early arrival lies 12 to 20 ps below its late one on run 10's routing.
+# The window leaves 10 ps of the specification's 80 ps for TT, which is
+# not loaded here.
 #
 # The stage runs in a session of its own on the filled database, with the
 # slow (WC) and fast (BC) corners loaded, and writes its swaps as a script
 # that the final report's session applies before it writes the final
 # database (flow/final_pre.tcl). Extraction drops the router's patch wires
-# from the database it runs on, so the swaps cannot be made here. Arrivals are read with
-# the flow constraints' derates and divided by them, so that the window is
-# the one that the own clock check measures: the latest late arrival less
-# the earliest early one, which at SS lies 12 to 20 ps below a sink's late
-# arrival on run 10's routing. The window leaves 10 ps of the
-# specification's 80 ps for TT, which is not loaded here.
+# from the database it runs on, so the swaps cannot be made in that
+# session.
 
 namespace eval clock_eco {
     variable window 70.0
     variable margin 8.0
+    variable setup_margin 2.0
+    variable hold_margin 3.0
     variable late_derate 1.05
     variable early_derate 0.95
     variable rounds 12
@@ -45,6 +58,16 @@ proc clock_eco::slower {name} {
         }
     }
     return ""
+}
+
+# The next faster flavour of a buffer
+proc clock_eco::faster {name} {
+    foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+        if {[string match *$from $name]} {
+            return [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+        }
+    }
+    utl::error FLW 875 "clock ECO: $name has no faster flavour"
 }
 
 # The driving instance of a net, or ""
@@ -140,6 +163,18 @@ proc clock_eco::subtrees {leaves} {
     return $below
 }
 
+# The mean late arrival at SS and early arrival at FF of every sink
+proc clock_eco::means {leaves} {
+    set times [concat {*}[dict values $leaves]]
+    set late 0.0
+    set early 0.0
+    foreach entry $times {
+        set late [expr {$late + [lindex $entry 0]}]
+        set early [expr {$early + [lindex $entry 3]}]
+    }
+    return [list [expr {$late / [llength $times]}] [expr {$early / [llength $times]}]]
+}
+
 # The least and the greatest of one field over a list of sink times
 proc clock_eco::range {times index} {
     set values [lmap entry $times {lindex $entry $index}]
@@ -158,13 +193,47 @@ proc clock_eco::skews {leaves latest} {
         [expr {[lindex $latest 1] - [lindex [range $times 3] 0]}]]
 }
 
+# The driver of a register pin's clock net, or ""; ports have none
+proc clock_eco::leaf_driver {name} {
+    if {[catch {get_pins $name} pins] || ![llength $pins]} {
+        return ""
+    }
+    set inst [[sta::sta_to_db_pin [lindex $pins 0]] getInst]
+    foreach pin {CLK clk} {
+        set clock_pin [$inst findITerm $pin]
+        if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+            return [driver [$clock_pin getNet]]
+        }
+    }
+    return ""
+}
+
+# The lowest swapped cell on a register pin's clock path, or ""
+proc clock_eco::swapped_on_clock_path {name swapped} {
+    set cell [leaf_driver $name]
+    for {set depth 0} {$depth < 32 && $cell ne ""} {incr depth} {
+        if {[dict exists $swapped [$cell getName]]} {
+            return $cell
+        }
+        set input [clock_input $cell]
+        if {$input eq ""} {
+            return ""
+        }
+        set cell [driver [$input getNet]]
+    }
+    return ""
+}
+
 proc clock_eco::run {} {
     variable window
     variable margin
+    variable setup_margin
+    variable hold_margin
     variable rounds
     set block [ord::get_db_block]
 
     lassign [measure] leaves limits
+    lassign [means $leaves] late_before early_before
     set floor [list [expr {[lindex $limits 0] - $window}] [expr {[lindex $limits 1] - $window}]]
     lassign [worst] setup_before hold_before
     utl::info FLW 862 [format "clock ECO: latest sink %.1f ps at SS and %.1f ps at FF, skew %.1f ps and %.1f ps; leaves that arrive before %.1f ps and %.1f ps are slowed" \
@@ -247,61 +316,106 @@ proc clock_eco::run {} {
             $round $kept [llength $picks] {*}[skews $leaves $now]]
     }
 
-    # Give back the swaps on the clock paths of any new setup or hold miss
-    for {set pass 0} {$pass < 8} {incr pass} {
-        lassign [worst] setup hold
-        set bad {}
-        if {$setup < min(0.0, $setup_before)} {
-            foreach path [find_timing_paths -path_delay max -scenes WC -group_path_count 200 -slack_max 0] {
-                lappend bad [get_full_name [get_property $path startpoint]]
+    # The port budgets count from the register nearest the mean clock
+    # arrival, which sign-off finds again once the swaps have moved it.
+    # Input setup and output hold lose that shift, and input hold and
+    # output setup gain it, so port paths are judged with the shift added.
+    lassign [measure] leaves now
+    lassign [means $leaves] late_after early_after
+    set shift_setup [expr {$late_after - $late_before}]
+    set shift_hold [expr {$early_after - $early_before}]
+    utl::info FLW 872 [format "clock ECO: the mean arrival moved %.1f ps at SS (late) and %.1f ps at FF (early)" $shift_setup $shift_hold]
+
+    # Mend each setup or hold miss within the margins that a swap can
+    # reach, since the sign-off timing, one corner a session, differs from
+    # this session's by a picosecond or so. A miss first slows the leaf on
+    # its other side by one step: the
+    # capturing leaf of a setup miss, the launching leaf of a hold miss,
+    # provided every sink stays no later than the latest. Where that leaf
+    # cannot move (a port, the end of its ladder), the miss gives back the
+    # lowest swap on its own side's clock path: the launching path of a
+    # setup miss, the capturing path of a hold miss.
+    for {set pass 0} {$pass < 12} {incr pass} {
+        set ends {}
+        set reach [expr {abs($shift_setup) + abs($shift_hold)}]
+        foreach kind {hold setup} delay {min max} scene {BC WC} margin [list $hold_margin $setup_margin] shift [list $shift_hold $shift_setup] {
+            foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 500 -slack_max [expr {$margin + $reach}]] {
+                set start [get_full_name [get_property $path startpoint]]
+                set finish [get_full_name [get_property $path endpoint]]
+                set slack [get_property $path slack]
+                if {[leaf_driver $start] eq ""} {
+                    set slack [expr {$kind eq "setup" ? $slack - $shift : $slack + $shift}]
+                }
+                if {[leaf_driver $finish] eq ""} {
+                    set slack [expr {$kind eq "setup" ? $slack + $shift : $slack - $shift}]
+                }
+                if {$slack < $margin} {
+                    lappend ends [list $kind $start $finish $slack]
+                }
             }
         }
-        if {$hold < min(0.0, $hold_before)} {
-            foreach path [find_timing_paths -path_delay min -scenes BC -group_path_count 200 -slack_max 0] {
-                lappend bad [get_full_name [get_property $path endpoint]]
-            }
-        }
-        if {![llength $bad]} {
+        if {![llength $ends]} {
             break
         }
         set given 0
+        set slowed 0
         set seen [dict create]
-        foreach name $bad {
-            # ports have no clock leaf
-            if {[catch {get_pins $name} pins] || ![llength $pins]} {
-                continue
+        foreach end $ends {
+            lassign $end kind start finish
+            if {$kind eq "setup"} {
+                set other $finish
+                set own $start
+            } else {
+                set other $start
+                set own $finish
             }
-            set inst [[sta::sta_to_db_pin $pins] getInst]
-            set clock_pin [$inst findITerm CLK]
-            if {$clock_pin eq "NULL"} {
-                set clock_pin [$inst findITerm clk]
+            set leaf [leaf_driver $other]
+            if {$leaf ne "" && ![dict exists $seen [$leaf getName]] && ![dict exists $done [$leaf getName]]} {
+                dict set seen [$leaf getName] 1
+                set old [$leaf getMaster]
+                set new [slower [$old getName]]
+                if {$new ne ""} {
+                    $leaf swapMaster $new
+                    lassign [measure] leaves now
+                    if {[lindex $now 0] > [lindex $limits 0] || [lindex $now 1] > [lindex $limits 1]} {
+                        $leaf swapMaster $old
+                        dict set done [$leaf getName] 1
+                    } else {
+                        if {[dict exists $swapped [$leaf getName]]} {
+                            dict set swapped [$leaf getName] [list $new [lindex [dict get $swapped [$leaf getName]] 1]]
+                        } else {
+                            dict set swapped [$leaf getName] [list $new $old]
+                        }
+                        incr slowed
+                        continue
+                    }
+                }
             }
-            if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-                continue
-            }
-            # one give-back for each leaf in a pass
-            set cell [driver [$clock_pin getNet]]
-            if {[dict exists $seen [$cell getName]]} {
-                continue
-            }
-            dict set seen [$cell getName] 1
-            for {set depth 0} {$depth < 32 && $cell ne ""} {incr depth} {
-                if {[dict exists $swapped [$cell getName]]} {
-                    $cell swapMaster [lindex [dict get $swapped [$cell getName]] 1]
+            set cell [swapped_on_clock_path $own $swapped]
+            if {$cell ne "" && ![dict exists $seen [$cell getName]]} {
+                # one step back towards the cell's first flavour
+                dict set seen [$cell getName] 1
+                lassign [dict get $swapped [$cell getName]] current first
+                set back [faster [$current getName]]
+                $cell swapMaster $back
+                if {[$back getName] eq [$first getName]} {
                     dict unset swapped [$cell getName]
-                    dict set done [$cell getName] 1
-                    incr given
-                    break
+                } else {
+                    dict set swapped [$cell getName] [list $back $first]
                 }
-                set input [clock_input $cell]
-                if {$input eq ""} {
-                    break
-                }
-                set cell [driver [$input getNet]]
+                dict set done [$cell getName] 1
+                utl::info FLW 874 [format "clock ECO: %s %.1f ps from %s to %s: %s back to %s" [lindex $end 0] [lindex $end 3] [lindex $end 1] [lindex $end 2] [$cell getName] [$back getName]]
+                incr given
             }
         }
-        utl::info FLW 865 "clock ECO: [llength $bad] paths miss, $given swaps taken back"
-        if {!$given} {
+        lassign [worst] setup hold
+        utl::info FLW 865 [format "clock ECO: %d paths within the margins, %d launching or capturing leaves slowed, %d swaps taken back; setup WNS %.1f ps, hold WNS %.1f ps" \
+            [llength $ends] $slowed $given $setup $hold]
+        lassign [measure] leaves now
+        if {!$given && !$slowed} {
+            foreach end $ends {
+                utl::info FLW 873 [format "clock ECO: %s %.1f ps from %s to %s, beyond a swap's reach" [lindex $end 0] [lindex $end 3] [lindex $end 1] [lindex $end 2]]
+            }
             break
         }
     }
