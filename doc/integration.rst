@@ -12,8 +12,8 @@ how to place, clock, reset, power and test the copies.
 routed block into ``build/flow/handoff``. The block is signed off only when
 ``make signoff`` passes from a fresh clone, and the README says whether it has.
 The figures on this page come from release 1.0, run 8, and the README names
-the commit and the fresh clone that rebuilt it. Release 1.1 is not released
-yet, and the last section says what changes with its candidate, run 10.
+the commit and the fresh clone that rebuilt each release. The last section
+says what changes with release 1.1, run 11.
 
 .. list-table::
    :header-rows: 1
@@ -249,20 +249,23 @@ What was not checked
 * ``scan_out`` is unknown after reset on chains that end on data flops that
   no reset clears. The interface gives ``scan_out`` no meaning outside scan.
 
-Release 1.1 candidate
----------------------
+Release 1.1
+-----------
 
-Run 10, the candidate for release 1.1, keeps the ports, their order, layers
-and tracks, the supply pins and the keep-out of release 1.0. What changes
-for you is below. The figures are run 10's, and those that include the
-SRAMs are estimates.
+Release 1.1, run 11, keeps the ports, their order, layers and tracks, the
+supply pins and the keep-out of release 1.0. What changes for you is
+below. The figures are run 11's, and those that include the SRAMs are
+estimates.
 
 * The outline is 183.196 um wide and 141.558 um tall (25,933 um2). The west
   pins sit 2.0 um to 49.5 um from the south edge, below the kernel store,
   and the result pins stay on their activation pins' tracks.
 * The insertion delay of ``clk`` is 321.6 ps at SS, 257.2 ps at TT and
-  226.2 ps at FF. The skew is 97.3 ps, 84.3 ps and 79.4 ps, which misses
-  the specification's 80 ps at SS and TT, so run 10 is not a release.
+  226.2 ps at FF, 20 to 28 ps more than release 1.0's, and the skew is
+  69.7 ps, 64.7 ps and 67.8 ps. The timing models carry the new latency,
+  so balance the top's tree to them, not to release 1.0's.
+* Setup at SS closes with 4.3 ps to spare, on ``krn_valid`` into the kernel
+  loader, and hold at FF with 2.4 ps, inside the MAC array.
 * ``krn_ready`` reaches 291.9 ps of transition at SS at 10 fF (245.5 ps at
   TT), within the 320 ps limit but well above every other output. Its
   buffer was placed beside the kernel loader, about 125 um from the pin.

@@ -631,11 +631,12 @@ removes both.
   write, which the RTL guarantees (Clocks, above). Run 10 has 955 hold buffers,
   273 of them on scan hops and 39 at SRAM pins.
 
-Run 10 holds 60,002 standard cells: 38,471 in the MAC array, 6,736 in the
-requantizer, 3,189 in the line buffer, 2,634 in the kernel loader, 2,292 in
-the sequencer, 1,368 in the clock tree and the rest in the FIFOs, the
-register file and the top. The MAC array's 64 multipliers of 8 x 8 bits
-and their adder trees now hold most of the excess over the estimate.
+Run 10, and run 11 with the same cells, holds 60,002 standard cells: 38,471
+in the MAC array, 6,736 in the requantizer, 3,189 in the line buffer, 2,634
+in the kernel loader, 2,292 in the sequencer, 1,368 in the clock tree and
+the rest in the FIFOs, the register file and the top. The MAC array's 64
+multipliers of 8 x 8 bits and their adder trees now hold most of the excess
+over the estimate.
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
@@ -857,6 +858,13 @@ At one BUFx16f leaf of run 10 the swap to LVT added 5.3 ps at SS and
 below the specification's 80 ps cover TT, which the stage does not
 load, and a sink's early arrival lies 12 to 20 ps before its late one at
 SS on this routing.
+
+On run 11, which keeps run 10's routing, the stage swapped 438 buffers,
+and the mean clock arrival moved 12.9 ps later at SS. The own clock check
+read a skew of 69.7 ps at SS, 64.7 ps at TT and 67.8 ps at FF, with the
+insertion delay unchanged (321.6 ps, 257.2 ps and 226.2 ps), and the SLVT
+share fell to 1.5%. Sign-off's setup at SS kept 4.3 ps and its hold at FF
+2.4 ps.
 
 The SRAM pins are 0.024 um squares on M4, which the detailed router reaches
 only when they lie on M4 tracks. Each SRAM is therefore moved inward from

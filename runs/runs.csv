@@ -16,3 +16,6 @@ run7r,Sign-off from a fresh clone,GDS,2,73098,79489,28644,57.1,13.9,0.0,3.6,0,0,
 run8,Sign-off of run 8,GDS,2,73098,79560,28644,57.1,9.1,0.0,2.6,0,0,0.52,0.66,scan buffers at the ports; worst output transition 77.1 ps at SS; insertion 294.0 ps and skew 74.1 ps at SS; 6001 hold buffers
 run8r,Sign-off of run 8,GDS,2,73098,79560,28644,57.1,9.1,0.0,2.6,0,0,0.52,0.66,run 8 rebuilt by make signoff in a fresh clone of 21ef071; equal netlist and DEF; steps again at 0fc8634: SIGNOFF PASS and 0 of 28 own steps failed
 run9,Release 1.1,GDS,2,59126,60137,25218,56,1.5,0.0,0.0,0,0,0.49,0.48,first build of the 1.1 RTL; chains by clock leaf; write data hold multicycle; 1231 hold buffers; skew 101.3 ps at SS and 85.4 ps at TT over 80; 26 scan enable pins at 330 ps over 320
+run10,Release 1.1,GDS,2,59126,60002,25218,56,1.9,,,0,0,,,early clk leaves delayed by one buffer on placement estimates; SRAM clocks two levels up; 955 hold buffers; skew 97.3 ps at SS and 84.3 ps at TT over 80; flow figures only (its build folder was lost before its sign-off record was complete)
+run11,Release 1.1,GDS,2,59126,60002,25218,56,4.3,0.0,2.4,0,0,0.48,0.48,run 10's routing with the clock skew ECO (438 threshold voltage swaps); skew 69.7 ps at SS; signoff run --record: SIGNOFF PASS
+run11r,Release 1.1,GDS,2,59126,60002,25218,56,4.3,0.0,2.4,0,0,0.48,0.48,run 11 rebuilt by make signoff in a fresh clone of 61c70e0 with an empty build folder; same 438 ECO swaps; SIGNOFF PASS and 0 of 29 own steps failed; --release passed with the lock compared

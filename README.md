@@ -9,62 +9,63 @@ holds two kernel groups. The block is built at H = 2 output columns per pass.
 
 ![Routed layout](runs/bellbird_dwc_routed.png)
 
-The picture is the routed design of run 10, the candidate for release 1.1,
-without the supply grid. The kernel store is on the west edge and the eight
-line banks stand on the south edge.
+The picture is the routed design of run 11, release 1.1, without the
+supply grid. The kernel store is on the west edge and the eight line banks
+stand on the south edge.
 
 ## Status
 
-### Release 1.1: not released
+### Release 1.1
 
 Release 1.1 shares one requantizer lane among the column slots, stitches
 the scan chains by clock leaf once the tree is built, checks the kernel
-write data's hold against the edge before the write, and derives the
-outline again. Run 10 is its candidate, built in a working folder at
-commit 5abf59b, whose views and sign-off figures are committed. It is
-not released, for two reasons:
+write data's hold against the edge before the write, derives the outline
+again, and balances the clock leaves on the routed wires by threshold
+voltage swaps. Nothing changes in what the block computes or shows at its
+ports. The release commit is 61c70e0, and run 11 is its build.
 
-- The skew of `clk` misses the specification's 80 ps at SS (97.3 ps) and
-  TT (84.3 ps), and meets it at FF (79.4 ps). The 1.1 tree spreads wider
-  than release 1.0's: the MAC array's kernel delay registers and the
-  result FIFO's gated entries arrive first, and the requantizer's stage
-  tags and the register tree's last leaves last. Run 10 delays the early
-  leaves by one buffer and feeds the SRAM clocks from higher up, which
-  took 4 ps off run 9's 101.3 ps at SS. This is the first of the attempts
-  that the target still needs (Release 1.1, in `runs/`).
-- No `make signoff` has run from a fresh clone of a 1.1 commit, and
-  `signoff run signoff/bellbird_dwc.toml --release` has not run on 1.1.
+A fresh clone of 61c70e0 with an empty build folder rebuilt it from the
+RTL to the GDS with `make signoff` on eight threads in 81 minutes: SIGNOFF
+PASS with 30 checks passed, and 0 of its 29 own steps failed. `signoff run
+signoff/bellbird_dwc.toml --release` on that build then passed 30 checks
+with the lock compared, the testbench included. The commits after 61c70e0
+change only documents and records. To rebuild release 1.1, run `git
+checkout 61c70e0` in a fresh clone and then `make signoff`.
 
-Run 10's build folder was lost with its machine before its sign-off record
-was complete. Of `signoff run --record` on it, `rebuilt`, `electrical` and
-`slack` had passed; the rest is not recorded.
-
-| Figure | Limit | Release 1.0 (run 8) | Release 1.1 candidate (run 10) |
+| Figure | Limit | Release 1.0 (run 8) | Release 1.1 (run 11) |
 |---|---|---|---|
 | Synthesized cells at H = 2 | | 73,098 | 59,126 |
 | Routed standard cells (no taps, fill or macros) | about 50,000 (ceiling 100,000) | 79,560 | 60,002 |
-| Requantizer cells | | 20,552 | 6,736 |
+| Requantizer cells, routed | | 20,552 | 6,736 |
 | Hold buffers | | 6,001 | 955 |
 | Hold buffers on scan hops | | 3,809 | 273 |
 | Die | at most 29,392 um2 (1.0), 25,933 um2 (1.1) | 195.050 x 150.685 um, 29,391 um2 | 183.196 x 141.558 um, 25,933 um2 |
 | Utilization after repair | | 57% | 56% |
-| Setup slack at SS, extracted | 0 or more | +9.1 ps | +9.8 ps (own report; sign-off's not recorded) |
-| Hold slack at FF, extracted | 0 or more | +2.6 ps | not recorded |
+| Setup slack at SS, extracted | 0 or more | +9.1 ps | +4.3 ps |
+| Hold slack at FF, extracted | 0 or more | +2.6 ps | +2.4 ps |
 | Insertion delay of `clk`, SS / TT / FF | at most 350 ps | 294.0 / 233.5 / 204.3 ps | 321.6 / 257.2 / 226.2 ps |
-| Skew of `clk`, SS / TT / FF | at most 80 ps | 74.1 / 64.8 / 61.4 ps | 97.3 / 84.3 / 79.4 ps (missed at SS and TT) |
-| SLVT share of standard cells | at most 32% | 2.0% | 2.2% |
+| Skew of `clk`, SS / TT / FF | at most 80 ps | 74.1 / 64.8 / 61.4 ps | 69.7 / 64.7 / 67.8 ps |
+| SLVT share of standard cells | at most 32% | 2.0% | 1.5% |
 | Worst output transition at 10 fF, SS / TT / FF | at most 320 ps (the kit's) | 77.1 / 51.5 / 38.0 ps | 291.9 / 245.5 / 223.8 ps (`krn_ready`) |
 | Row cycles at K = 7 / K = 31, H = 2 | at most 420 / 4,400 | 384 / 4,225 | 384 / 4,225 |
-| Power at TT, workload (estimate) | | 79.3 mW | not recorded |
-| Leakage at TT (estimate) | | 1.32 mW | not recorded |
-| Static IR drop at TT (estimate) | at most 3% | 0.52% VDD, 0.66% VSS | not recorded |
-| Liberty arcs against the block, SS / TT / FF | within 5 ps | 3.91 / 3.54 / 3.60 ps | not recorded |
+| Power at TT, workload (estimate) | | 79.3 mW | 80.0 mW |
+| Leakage at TT (estimate) | | 1.32 mW | 1.28 mW |
+| Static IR drop at TT (estimate) | at most 3% | 0.52% VDD, 0.66% VSS | 0.48% VDD, 0.48% VSS |
+| Liberty arcs against the block, SS / TT / FF | within 5 ps | 3.91 / 3.54 / 3.60 ps | 3.57 / 3.33 / 3.40 ps |
 | Mutants caught by the locked bench | 85% of 30, 70% of 20 | 93.3%, 95% | 93.3%, 90% |
 | Line and branch coverage | 90% | 100%, 99.4% | 100%, 99.5% |
 
 Figures that include the SRAMs rest on their typical-only views and are
 estimates. The release 1.1 record in `runs/` gives cells by unit, hold
 buffers by class and the worst paths of both releases.
+
+The clock skew target took three attempts. Run 9's tree missed it at SS
+and TT (101.3 ps and 85.4 ps). Run 10 delayed the leaves that placement
+estimates ranked early and fed the SRAM clocks from higher up, which took
+only 4 ps off at SS (97.3 ps), because the routed wires ranked the leaves
+differently. Run 11 keeps run 10's routing and slows the early leaves on
+the extracted routing by threshold voltage swaps of their drivers, which
+change no wire (`flow/clock_eco.tcl`, Clock tree in the plan).
 
 ### Release 1.0
 
@@ -100,15 +101,15 @@ The tools the project needs are the installed `signoff` command (the sign-off
 checks), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys, Verilator,
 Icarus Verilog, SymbiYosys with z3, ABC and Yices, and Python 3 with NumPy.
 `build/` holds every result and can be a link to a cache folder. On eight
-threads the build of release 1.1 to GDS takes about 80 minutes, 50 of them
-in detailed routing, which needs about 22 GB of memory, and the sign-off
-steps about an hour more.
+threads the build of release 1.1 to GDS took 68 minutes, 44 of them in
+detailed routing, which peaked at 22 GB of memory, and the sign-off steps
+13 minutes more.
 
 | Command | What it does |
 |---|---|
 | `scripts/ci.sh` | The test command: runs everything that CI runs and ends with a count of passed and failed steps |
 | `make flow` | Synthesis, floorplan and placement, with the flow checks and reports |
-| `make final` | The clock tree, routing, the final database and the GDS, after `make place` |
+| `make final` | The clock tree, routing, the clock skew ECO, the final database and the GDS, after `make place` |
 | `make signoff` | Rebuilds everything to GDS, writes the hand-off views, runs `signoff run signoff/bellbird_dwc.toml` and every own check with its failing case, and fails when any own check fails |
 | `make handoff` | Writes GDS, LEF, the Liberty models (a max and a min file at each of SS, TT and FF), netlist, SPEF, both mode SDCs and the scan chain order into `build/flow/handoff`, after `make final` |
 | `make signoff-scripts` | The own checks alone, on the results that exist |
@@ -122,63 +123,52 @@ steps about an hour more.
 
 ## Known weaknesses
 
-- Three of the 30 mutants drawn from the RTL survive the bench (8, 27 and
-  93), and the command counts all three as survivors. `scripts/prove_mutants.sh`,
-  which CI runs, proves each harmless with z3 or ABC's pdr, and each proof
-  fails on a mutation that does change the outputs. Mutant 93 adds a wait on
-  a condition that cannot turn false within a row. Its proof compares every
-  output of the sequencer alone with z3, from a common value in each
-  register that reset leaves alone. Mutant 27 reloads the requantizer's
-  descriptor select on every cycle. Its proof, on z3, cuts out the MAC
-  channels and requantizer lanes, compares the MAC arrays' control outputs
-  in every cycle, and compares the select in every cycle with a valid sum,
-  the only cycles in which a lane uses it for a result. Mutant 8 writes
-  channel 3's half-1 shift early. One proof, on pdr, shows that two kernel
-  loaders agree on every output but that field, which agrees whenever its
-  half is loaded or loading. A second, on z3, shows on the unmutated design
-  that the requantizer loads its select only from a loaded half. The two are
-  joined by reasoning, and the mutant 8 patch was read off the mutated
-  netlist and not checked against it by equivalence.
-- Reset enables every requantizer stage and result FIFO entry, so the lanes
-  also read the descriptor select in reset cycles. For mutants 27 and 8
-  that read can differ, and a z3 run showed the select differing in a reset
-  cycle. By reasoning, not proof, it can reach the idle value of
-  `res_data` while `res_valid` is low. The proofs cover every result that
-  is transferred, not those cycles.
+- Four of the 30 mutants drawn from the 1.1 RTL survive the locked bench
+  (8, 10, 94 and 102). `scripts/prove_mutants.sh`, which CI runs, proves 8
+  and 94 harmless as in release 1.0 (release 1.0's 8 and 93), each proof
+  failing on a mutation that does change the outputs; the joint proof of
+  mutant 8 rests on reasoning between two proofs, and its patch was read
+  off the mutated netlist and not checked against it by equivalence.
+  Mutant 102 holds the requantizer's `valid_result` high in reset: a proof
+  shows that it changes no port but `res_data` while `res_valid` is low,
+  and a simulation witness shows that it does change `res_data` then, after
+  two short resets. Mutant 10 is a real escape of the locked bench (design
+  review T6). An extra bench run of the locked bench on the long case with
+  random stream duties catches it, but at a release only the locked bench
+  counts, so the bench's run list needs renewing.
+- The scan order's failing case is an environment switch of the flow
+  (`BELLBIRD_SCAN_BAD_ORDER=1`), not a file in `tests/cases/`.
 - The SRAM views are typical only, so every timing, power and drop figure
   that includes the SRAMs is an estimate.
-- In the final netlist, 11 of the 16 scan chains end on data flops that no
-  reset clears, so `scan_out` is unknown after reset. The interface gives
-  `scan_out` no meaning outside scan, and the netlist reset simulation judges
-  only the handshake outputs.
-- Hold at FF closes with only 2.6 ps to spare, on the wire from the
-  `scan_in[0]` buffer to its first flip-flop, and the skew of `clk` at SS is
-  74.1 ps against the specification's 80 ps (Worst paths of run 8).
+- Some scan chains end on data flip-flops that no reset clears, so
+  `scan_out` is unknown after reset. The interface gives `scan_out` no
+  meaning outside scan, and the netlist reset simulation judges only the
+  handshake outputs.
+- Hold at FF closes with 2.4 ps to spare, on a MAC array path between two
+  channels, and setup at SS with 4.3 ps, on `krn_valid` into the kernel
+  loader's descriptor registers, whose budget counts from the mean clock
+  arrival that the clock ECO moved 12.9 ps later.
+- The clock ECO judges timing in a session that loads SS and FF together.
+  On run 11's first swaps it read one hold path at least 1.6 ps better
+  than sign-off did, so it keeps 2 ps of setup and 3 ps of hold in hand. It does
+  not load TT, whose skew (64.7 ps) follows from the other two.
+- `krn_ready` reaches 291.9 ps of transition at SS at 10 fF, within the
+  kit's 320 ps but far above every other output (under 123 ps), because
+  its output buffer stands about 125 um from the pin.
+- 271 hold buffers drive logic inside the MAC channels, and their cause
+  was not traced.
+- Power at TT is 0.7 mW above release 1.0's with 19,558 fewer cells; the
+  clock accounts for 12.3 mW of run 11's 80.0 mW.
 - The Liberty models' setup and hold arcs are single values taken with
   sharp edges at the inputs, and the Liberty check compares at sharp edges
   only. Their output tables end at 69.12 fF.
 - No fault coverage was measured for scan.
-- The release was not rebuilt by one `make signoff` from an empty build
-  folder at its own commit. The rebuild from empty ran at 21ef071, and the
-  sign-off steps ran again at 0fc8634 on that build, whose flow stages'
-  inputs are the same.
-- OpenSTA wrote the timing groups of a pin with arcs to both clocks in an
-  order that changed between builds. The Liberty writer now sorts them, and
-  only the two builds of run 8 were compared after that fix.
 
 ## Known area gaps
 
-Run 8 holds 79,560 standard cells against the estimate of 50,000. Both gaps
-below are left for a later release (Sizes and margins, in the plan).
-
-- The requantizer's four lanes, 20,552 cells with the requantizer's own
-  logic, run at a quarter of their rate at H = 2. One lane serving the four
-  channels in turn would keep up and save about 15,000 cells.
-- Timing repair added 6,001 hold buffers. 3,781 of them sit on the scan
-  path between neighbouring flip-flops of a chain, which are stitched by
-  location and can hang on different clock leaves. Stitching by clock leaf
-  after the tree is built should remove most of them and has not been
-  tried. 780 more drive SRAM pins, whose views ask for 50 ps of hold.
+Run 11 holds 60,002 standard cells against the estimate of 50,000. The MAC
+array's 64 multipliers of 8 x 8 bits and their adder trees hold 38,471 of
+them, most of the excess (Where the cells go, in the plan).
 
 ## Documents
 
@@ -187,4 +177,4 @@ below are left for a later release (Sizes and margins, in the plan).
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/integration.rst`: notes for the NPU integrator.
 - `runs/`: the run table and a record of each run that decided something.
-- `views/`: the hand-off Liberty models and LEF abstract of the newest signed run.
+- `views/`: the hand-off Liberty models and LEF abstract of the newest signed run (run 11).
