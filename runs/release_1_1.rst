@@ -3,8 +3,9 @@ Release 1.1
 
 Release 1.1 shares one requantizer lane among the column slots, stitches
 the scan chains by clock leaf once the tree is built, checks the kernel
-write data's hold against the edge before the write, and derives the
-outline again from the smaller netlist. Nothing changes in what the block
+write data's hold against the edge before the write, derives the outline
+again from the smaller netlist, and balances the clock leaves on the routed
+wires by threshold voltage swaps. Nothing changes in what the block
 computes or shows at its ports. The reason for the RTL change is the cell
 report of run 8, in which the requantizer's four lanes held 20,552 of the
 79,560 routed cells and ran at a quarter of their rate at H = 2.
@@ -181,7 +182,8 @@ by what it drives: a scan input fed from a flip-flop's output (scan hop),
 a scan input fed from a port (scan in), a scan output buffer, an SRAM pin,
 or other logic, by the unit of its first load.
 
-Run 10 had 955 hold buffers: 273 on scan hops, 3 on scan inputs, 39 on
+Run 10 had 955 hold buffers, and run 11, whose ECO adds no cell, the
+same: 273 on scan hops, 3 on scan inputs, 39 on
 SRAM pins and 640 on other logic (MAC array 271, top 134, line buffer 80,
 activation FIFO 67, requantizer 49). Run 8 had 3,809 on scan hops, 11 on
 scan inputs, 780 on SRAM pins and 1,401 on other logic, 868 of them in the
