@@ -243,7 +243,11 @@ What was not checked
 * The setup and hold arcs of the models are single values at sharp edges,
   and the model check compares them at sharp edges only.
 * The models were compared with the block's own timing, not with a flat
-  timing of the NPU with sixteen copies.
+  timing of the NPU with sixteen copies. Hold inside the block closes at FF
+  with 2.4 ps beyond the 8 ps hold uncertainty, and in-block hold can read
+  a few picoseconds worse in a flat timing of the top than alone, from the
+  top's clock slew at the ``clk`` pin and the parasitics across the edge.
+  Time the block flat in the NPU once before tape-out.
 * Scan was checked by shifting patterns through every chain of the final
   netlist. No fault coverage was measured, and scan does not test the SRAMs.
 * ``scan_out`` is unknown after reset on chains that end on data flops that

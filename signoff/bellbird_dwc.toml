@@ -52,7 +52,7 @@ scheme = "qualified"
 from = ["u_reg_port.hold_we", "u_reg_port.hold_addr", "u_reg_port.hold_wdata", "u_reg_file.rdata"]
 reason = "holding registers that stay stable while the toggles cross"
 
-# hand-off views of run 8, compared with every rebuild
+# hand-off views of the signed run, compared with every rebuild
 [[rebuilt]]
 committed = "views/*.lib"
 built = "build/flow/handoff/*.lib"

@@ -135,7 +135,9 @@ detailed routing, which peaked at 22 GB of memory, and the sign-off steps
   two short resets. Mutant 10 is a real escape of the locked bench (design
   review T6). An extra bench run of the locked bench on the long case with
   random stream duties catches it, but at a release only the locked bench
-  counts, so the bench's run list needs renewing.
+  counts, so the bench's run list needs renewing. It stands in
+  `signoff/pending` under the project's own key `lock`, which sign-off
+  does not judge.
 - The scan order's failing case is an environment switch of the flow
   (`BELLBIRD_SCAN_BAD_ORDER=1`), not a file in `tests/cases/`.
 - The SRAM views are typical only, so every timing, power and drop figure
@@ -147,7 +149,9 @@ detailed routing, which peaked at 22 GB of memory, and the sign-off steps
 - Hold at FF closes with 2.4 ps to spare, on a MAC array path between two
   channels, and setup at SS with 4.3 ps, on `krn_valid` into the kernel
   loader's descriptor registers, whose budget counts from the mean clock
-  arrival that the clock ECO moved 12.9 ps later.
+  arrival that the clock ECO moved 12.9 ps later. The block was not timed
+  flat inside the NPU, where its own hold paths can read a few picoseconds
+  worse than alone.
 - The clock ECO judges timing in a session that loads SS and FF together.
   On run 11's first swaps it read one hold path at least 1.6 ps better
   than sign-off did, so it keeps 2 ps of setup and 3 ps of hold in hand. It does
