@@ -398,5 +398,15 @@ was read against the surviving mutants (findings U1 to U8).
      - Minor
      - The swaps are taken back for routing. Sign-off's ``routing``,
        ``drc`` and ``lvs`` checks pass on the result, so the faults are
-       the router's own rules. Their cause was not found.
-     - Sign-off's ``routing``, ``drc`` and ``lvs`` checks on run 12
+       the router's own rules. ``make report-drc-markers`` classes them
+       on run 12: 429 of the 566 name a clock net under the clock tree's
+       non-default rule, and for 391 of the 415 spacing markers among
+       them the thinner side of the marker lies between the kit's
+       spacing (18 nm on M1 to M3) and the rule's double spacing. Of the
+       spacing markers' signal and clock nets, 164 had a wire in the
+       marker's box before the ECO and have none there in the database
+       that the ECO wrote. Why the router keeps these markers was not
+       found.
+     - Sign-off's ``routing``, ``drc`` and ``lvs`` checks on run 12;
+       ``make report-drc-markers``, whose failing case is a report with
+       an unread marker

@@ -286,3 +286,21 @@ scan-shift-bad: scan-shift
 routed-image: final
 	QT_QPA_PLATFORM=offscreen ROUTED_ODB=$(RESULTS)/6_final.odb IMAGE=$(CURDIR)/runs/bellbird_dwc_routed.png \
 	    openroad -no_init -threads 1 -gui flow/routed_image.tcl
+
+# classes of the hold ECO router's own DRC markers (design review, U8)
+# Not a sign-off step: sign-off's drc check judges the layout.
+.PHONY: report-drc-markers report-drc-markers-bad
+report-drc-markers:
+	@mkdir -p $(REPORTS)
+	ROUTED_ODB=$(RESULTS)/6_1_hold_eco.odb REFERENCE_ODB=$(RESULTS)/6_1_fill_routed.odb \
+	    DRC_REPORT=$(REPORTS)/6_hold_eco_drc.rpt MARKER_REPORT=$(REPORTS)/6_hold_eco_drc_classes.txt \
+	    openroad -python -no_init -threads 1 -exit flow/report_drc_markers.py
+	@cat $(REPORTS)/6_hold_eco_drc_classes.txt
+
+report-drc-markers-bad:
+	@mkdir -p $(TESTS)
+	! ROUTED_ODB=$(RESULTS)/6_1_hold_eco.odb DRC_REPORT=$(CURDIR)/tests/cases/drc_markers_bad.rpt \
+	    MARKER_REPORT=$(TESTS)/drc_markers_bad.txt openroad -python -no_init -threads 1 -exit flow/report_drc_markers.py \
+	    > $(TESTS)/drc_markers_bad.log 2>&1
+	grep -q "marker 2 not read" $(TESTS)/drc_markers_bad.log
+	@echo "report-drc-markers-bad: the report stopped on the unread marker, as it must"

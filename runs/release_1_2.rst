@@ -185,6 +185,52 @@ skew 70.1 ps, 62.9 ps and 66.3 ps (``make check-clock-WC``, ``-TC``,
 share stayed at 1.5%. Run 12 has 60,265 standard cells against run 11's
 60,002.
 
+The hold ECO router's markers
+-----------------------------
+
+The hold ECO's router ended its 64 passes with 566 of its own markers,
+the count it had reached by its fifth pass; the first detailed route of
+run 12 had ended with none. Sign-off's ``routing``, ``drc`` and ``lvs``
+checks passed on the result. ``make report-drc-markers`` classes the
+markers against the database that the ECO wrote, with the routed database
+before the ECO as reference (excerpt, run 12):
+
+.. code-block:: text
+
+   429 markers name a clock net under a non-default rule
+   137 markers name none
+
+   Metal spacing markers on a clock net under a non-default rule, by the
+   marker's thinner side (database units, 1000 a micron):
+   layer   default     rule  class                                           count
+   M1           18       36  at least the default spacing, under the rule's    109
+   M1           18       36  under the default spacing                          20
+   M2           18       36  at least the default spacing, under the rule's    271
+   M2           18       36  under the default spacing                           2
+   M3           18       36  at least the default spacing, under the rule's      6
+   M3           18       36  under the default spacing                           1
+   M4           24       48  at least the default spacing, under the rule's      2
+   M4           24       48  under the default spacing                           1
+   M5           24       48  at least the default spacing, under the rule's      3
+
+   Signal and clock nets named by a Metal Spacing marker, by what of the
+   net touches the marker's box:
+   database   reference   count
+   wire       wire          240
+   pin        wire          119
+   pin        pin            71
+   clear      wire           45
+   clear      clear          23
+   wire       clear           7
+   wire       pin             2
+
+Most markers name a clock net that the clock tree's non-default rule
+gives double spacing, at a gap that meets the kit's spacing and not the
+rule's. For 164 net names, a wire of the net lay in the marker's box before
+the ECO and none lies there in the written database: those markers name
+wire that the layout no longer holds. Why the router keeps them was not
+found (design review, U8). The report is not a sign-off step.
+
 The MAC channel hold buffers
 ----------------------------
 
@@ -409,5 +455,5 @@ What was not run
 * A flat timing of the NPU with sixteen copies.
 * Transition-delay faults, and a gate-level simulation of more than 16 of
   the 1,743 patterns.
-* The cause of the hold ECO router's 566 faults beside the gated clock nets
-  (design review U8).
+* The cause of the hold ECO router's 566 faults, of which 429 name a clock
+  net under the clock tree's non-default rule (design review, U8).

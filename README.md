@@ -176,9 +176,13 @@ about 25 minutes more, 17 of them in the gate-level pattern check.
   handshake outputs.
 - Setup at SS closes with 6.0 ps to spare and hold at FF with 6.8 ps, on
   thin margins. The hold ECO's router kept 566 of its own faults after 64
-  passes, all beside gated clock nets and the rails, and sign-off's
-  `routing`, `drc` and `lvs` checks passed on the result. The cause was
-  not found.
+  passes, and sign-off's `routing`, `drc` and `lvs` checks passed on the
+  result. `make report-drc-markers` classes them on run 12: 429 name a
+  clock net under the clock tree's non-default rule, most at a gap
+  between the kit's spacing and the rule's double spacing, and 164 of the
+  spacing markers lie on wire that the net had before the ECO and no
+  longer has in the written database. Why the router keeps them was not
+  found (design review, U8).
 - The hold ECO times the fast corner alone, with the new wires seen
   without parasitics, and keeps 3 ps over the 6 ps goal for them. It keeps
   its buffers off every net within 60 ps of setup at SS, so a hold miss on
