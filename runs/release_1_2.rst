@@ -4,12 +4,15 @@ Release 1.2
 Release 1.2 keeps the RTL of release 1.1 and closes four hand-off items:
 the bench's run list, the hold left for a flat timing of the NPU, the
 port drivers at their pins and the stuck-at coverage of the scan design.
-Run 12 is its build. It was built in a working build folder: its database up to detailed
-routing from the flow of commit c88d7a8, and its final stage, with the hold
-ECO, from that of 76a043e. ``signoff run signoff/bellbird_dwc.toml
---record`` on it gave SIGNOFF PASS, and its views and ``runs/signoff.csv``
-are committed. The fresh-clone ``make signoff`` of the release commit and
-``--release`` on its build have not run, so release 1.2 is not released.
+The release commit is 0f0562b, and run 12 is its build. Run 12 was first
+built in a working build folder: its database up to detailed routing from
+the flow of commit c88d7a8, and its final stage, with the hold ECO, from
+that of 76a043e. ``signoff run signoff/bellbird_dwc.toml --record`` on it
+gave SIGNOFF PASS, and its views and ``runs/signoff.csv`` are committed. A
+fresh clone of 0f0562b with an empty build folder rebuilt it with ``make
+signoff`` on eight threads, to the same netlist and DEF, and ``signoff run
+signoff/bellbird_dwc.toml --release`` on that build passed with the lock
+compared (Release run, below).
 
 Bench run list
 --------------
@@ -446,11 +449,46 @@ matched every unloaded bit, a stuck-at fault forced at a site that the
 ATPG marks detected made it fail, and so did a flipped expected bit and a
 reversed chain. Transition-delay faults were not targeted.
 
+Release run
+-----------
+
+``make signoff`` ran in a fresh clone of 0f0562b with an empty build
+folder, on eight threads, from 02:27 to 05:19: 134 minutes to the GDS and
+38 minutes of sign-off steps. Global routing ended at 13 minutes, detailed
+routing took 47 minutes at a peak of 22.1 GB, the clock ECO made the same
+350 swaps as in the working folder, and the hold ECO took 65 minutes at a
+peak of 23.5 GB, one restart after DRT-1231 included. It inserted the same
+181 buffers, and its router kept the same 566 markers. The rebuilt
+``6_final.v`` and ``6_final.def`` are byte for byte those of run 12, and
+the ATPG's patterns and coverage report differ only in the paths that they
+name and the run time (183.6 s). The pattern check took 1,593 s, beside a
+detailed route of another build. The summary::
+
+    signoff: verdict SIGNOFF PASS bellbird_dwc: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    signoff: 0 of 37 steps failed
+
+No lock lay beside the clone during ``make signoff``, so its sign-off run
+compared none. ``signoff run signoff/bellbird_dwc.toml --release`` then ran
+in the clone, on that build, with the lock beside it::
+
+    PASS  rebuilt      7 of 7 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 80 s
+    PASS  slack        36 of 36 items passed, 141 s
+    PASS  mutants      2 of 2 items passed, 597 s
+    PASS  record       20 of 20 items passed, 0 s
+    figures: bench_row_cycles_k7=384 bench_row_cycles_k31=4225 bench_row_cycles_k31_first=4225 bench_cycles=1.4165e+05 synth_cells=59117 die_area_um2=25933 core_area_um2=25218 cell_area_um2=8436.9 wire_length_um=2.9154e+05 power_mw=79.736 period_ns=1 setup_slack_ns=0.006027 hold_slack_ns=0.006817 timed_endpoints=30363 exceptions=18 excepted_endpoints=1444 max_delays_ns=11 multicycles=1
+    SIGNOFF PASS bellbird_dwc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The other 24 checks passed too; the excerpt keeps those that compare the
+build with the committed views, the lock and the record, and the bench,
+timing and mutant checks. The mutant bars read 93.3% of 30 and 90.0% of
+20, with survivors 8, 10, 94 and 102. ``antenna`` is not applicable
+because the kit has no antenna rules.
+
 What was not run
 ----------------
 
-* The fresh-clone ``make signoff`` of the release commit and ``signoff run
-  --release`` on its build.
 * Release 1.0's power table, split of registers and logic, and drop at SS.
 * A flat timing of the NPU with sixteen copies.
 * Transition-delay faults, and a gate-level simulation of more than 16 of

@@ -19,4 +19,5 @@ run9,Release 1.1,GDS,2,59126,60137,25218,56,1.5,0.0,0.0,0,0,0.49,0.48,first buil
 run10,Release 1.1,GDS,2,59126,60002,25218,56,1.9,,,0,0,,,early clk leaves delayed by one buffer on placement estimates; SRAM clocks two levels up; 955 hold buffers; skew 97.3 ps at SS and 84.3 ps at TT over 80; flow figures only (its build folder was lost before its sign-off record was complete)
 run11,Release 1.1,GDS,2,59126,60002,25218,56,4.3,0.0,2.4,0,0,0.48,0.48,run 10's routing with the clock skew ECO (438 threshold voltage swaps); skew 69.7 ps at SS; signoff run --record: SIGNOFF PASS
 run11r,Release 1.1,GDS,2,59126,60002,25218,56,4.3,0.0,2.4,0,0,0.48,0.48,run 11 rebuilt by make signoff in a fresh clone of 61c70e0 with an empty build folder; same 438 ECO swaps; SIGNOFF PASS and 0 of 29 own steps failed; --release passed with the lock compared
-run12,Release 1.2,GDS,2,59126,60265,25218,56,6.0,0.0,6.8,0,0,0.46,0.47,port buffers beside their pins (krn_ready 68.5 ps at SS); hold ECO after the clock ECO (350 swaps): 181 buffers; hold +6.8 ps at FF; built in a working folder; signoff run --record: SIGNOFF PASS; no fresh-clone release run
+run12,Release 1.2,GDS,2,59126,60265,25218,56,6.0,0.0,6.8,0,0,0.46,0.47,port buffers beside their pins (krn_ready 68.5 ps at SS); hold ECO after the clock ECO (350 swaps): 181 buffers; hold +6.8 ps at FF; built in a working folder; signoff run --record: SIGNOFF PASS; its fresh-clone rebuild is run12r
+run12r,Release 1.2,GDS,2,59126,60265,25218,56,6.0,0.0,6.8,0,0,0.46,0.47,run 12 rebuilt by make signoff in a fresh clone of 0f0562b with an empty build folder in 172 min; netlist and DEF identical to run 12's; SIGNOFF PASS and 0 of 37 steps failed; --release passed with the lock compared

@@ -27,17 +27,20 @@ final netlist. The two bench runs that catch mutant 10 stay in the extra
 bench, because sign-off's design check allows the bench's run list at most
 12 runs, which it holds.
 
-Release 1.2 is not released yet. Run 12 was built in a working build
-folder: its database up to detailed routing from the flow of commit
-c88d7a8, and its final stage, with the hold ECO, from that of 76a043e.
-`signoff run signoff/bellbird_dwc.toml --record` on it gave SIGNOFF PASS
-with 29 checks passed, and `views/` and `runs/signoff.csv` hold its
-figures. The other 36 steps of `make signoff` ran as make targets on that
-build, and every one passed, the ATPG's pattern check (97,050 bits over 16
-patterns, 1,154 s) among them. The fresh-clone `make signoff` of the release commit and `signoff
-run signoff/bellbird_dwc.toml --release` on its build have not run. They
-take about two and a half hours on eight threads, most of it in detailed
-routing and the hold ECO's routing.
+Release 1.2 is commit 0f0562b, and run 12 is its build. A fresh clone of
+0f0562b with an empty build folder rebuilt it from the RTL to the GDS with
+`make signoff` on eight threads in 172 minutes: SIGNOFF PASS with 29 checks
+passed (lock, frozen, antenna, levels and faults not applicable, since no
+lock lay beside the clone), and 0 of its 37 steps failed, the ATPG's pattern check (97,050
+bits over 16 patterns) among them. The rebuilt netlist and DEF are
+identical to those of run 12, which was first built in a working build
+folder and whose views and `runs/signoff.csv` are committed. `signoff run
+signoff/bellbird_dwc.toml --release` on the clone's build then passed
+30 checks with the lock compared, the testbench included. The
+commits after 0f0562b add a report of the hold ECO router's markers (`make
+report-drc-markers`, not a sign-off step) and change only documents and
+records. To rebuild release 1.2, run `git checkout 0f0562b` in a fresh
+clone and then `make signoff` (about three hours on eight threads).
 
 | Figure | Limit | Release 1.0 (run 8) | Release 1.1 (run 11) | Release 1.2 (run 12) |
 |---|---|---|---|---|
