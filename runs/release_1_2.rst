@@ -315,44 +315,51 @@ Power
 -----
 
 ``make power-groups`` splits sign-off's power table at TT with the
-workload's activity, and its total equals sign-off's. Release 1.0 has no
-power table: its rebuild in this work stopped in detailed routing when the
-machine ran out of memory, so its clock and SRAM figures are sign-off's
-for run 7, which run 8 moved by 0.03 mW in all.
+workload's activity, and its total equals sign-off's. For release 1.0, a
+clone of 0fc8634 finished its routing again in this work, on a build folder
+whose flow had stopped in detailed routing when the machine ran out of
+memory; ``signoff run --only power`` on it read 79.32 mW, against the
+79.29 mW that run 8's sign-off record holds, with the same 79,560 standard
+cells. Its routing is therefore not byte for byte run 8's, and the
+release 1.0 column is that rebuild's.
 
 .. list-table:: Power by group at TT, workload, in mW (estimates)
    :header-rows: 1
 
    * - Group
-     - Release 1.0 (run 8)
+     - Release 1.0 (run 8 rebuilt)
      - Release 1.1 (run 11)
      - Release 1.2 (run 12)
    * - Clock network
-     - 11.7 (run 7)
+     - 11.73
      - 12.35
      - 11.91
    * - Registers
-     - 20.1 with combinational
+     - 9.45
      - 9.69
      - 9.68
    * - Combinational
-     -
+     - 10.64
      - 10.48
      - 10.65
    * - SRAMs, with the specification's 22.0 mW
-     - 47.5 (run 7)
+     - 47.50
      - 47.49
      - 47.49
    * - Total
-     - 79.3
+     - 79.32
      - 80.01
      - 79.74
    * - Leakage
-     - 1.32
+     - 1.33
      - 1.28
      - 1.28
 
-The rise from 1.0 to 1.1 lies in the clock network. Release 1.1 meets the
+The rise of 0.69 mW from 1.0 to 1.1 lies in the clock network (+0.62 mW)
+and the registers (+0.24 mW), while the combinational logic draws 0.16 mW
+less. Release 1.1's 7,220 registers, 1,037 fewer than release 1.0's, draw
+0.24 mW more, 0.18 mW of it in switching of their outputs; that part was
+not traced further. Release 1.1 meets the
 80 ps skew with one BUFx12f ahead of each of the 133 early ``clk`` leaves,
 which draw 0.92 mW, and its insertion delay is 22 to 28 ps longer than
 release 1.0's. Fewer cells saved almost nothing: leakage is about 2 nW a
@@ -406,9 +413,10 @@ specification's SRAM figures added to that vectorless case, the drop
 stays at 2.48% on VDD and 2.62% on VSS, because the worst node lies in
 the MAC array, away from the SRAMs. The specification's case at SS, with
 the workload's activity and the specification's SRAM power, leaves the
-grid well within 3%: 0.74% on VDD and 0.71% on VSS on run 11, and
-0.74% on VDD and 0.71% on VSS on run 12 (``make grid-drop-routed``) on run 12. The chip grid's own drop to the block's pins adds to
-these figures.
+grid well within 3%: 0.74% on VDD and 0.73% on VSS on the rebuild of
+release 1.0, 0.74% on VDD and 0.71% on VSS on run 11, and
+0.74% on VDD and 0.71% on VSS on run 12 (``make grid-drop-routed``). The
+chip grid's own drop to the block's pins adds to these figures.
 
 Stuck-at coverage
 -----------------
@@ -489,7 +497,6 @@ because the kit has no antenna rules.
 What was not run
 ----------------
 
-* Release 1.0's power table, split of registers and logic, and drop at SS.
 * A flat timing of the NPU with sixteen copies.
 * Transition-delay faults, and a gate-level simulation of more than 16 of
   the 1,743 patterns.

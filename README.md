@@ -59,7 +59,7 @@ clone and then `make signoff` (about three hours on eight threads).
 | Row cycles at K = 7 / K = 31, H = 2 | at most 420 / 4,400 | 384 / 4,225 | 384 / 4,225 | 384 / 4,225 |
 | Power at TT, workload (estimate) | | 79.3 mW | 80.0 mW | 79.7 mW |
 | Static IR drop at TT (estimate) | at most 3% | 0.52% VDD, 0.66% VSS | 0.48% VDD, 0.48% VSS | 0.46% VDD, 0.47% VSS |
-| Static IR drop at SS, specification's SRAM power (estimate) | at most 3% | | 0.74% VDD, 0.71% VSS | 0.74% VDD, 0.71% VSS |
+| Static IR drop at SS, specification's SRAM power (estimate) | at most 3% | 0.74% VDD, 0.73% VSS (run 8 rebuilt) | 0.74% VDD, 0.71% VSS | 0.74% VDD, 0.71% VSS |
 | Liberty arcs against the block, SS / TT / FF | within 5 ps | 3.91 / 3.54 / 3.60 ps | 3.57 / 3.33 / 3.40 ps | 3.99 / 2.64 / 2.69 ps |
 | Mutants caught by the bench | 85% of 30, 70% of 20 | 93.3%, 95% | 93.3%, 90% | 93.3%, 90% (96.7%, 90% with the extra bench) |
 | Line and branch coverage | 90% | 100%, 99.4% | 100%, 99.5% | 100%, 99.5% |
@@ -212,9 +212,10 @@ about 25 minutes more, 17 of them in the gate-level pattern check.
   lift it. Of the patterns, 16 were simulated on the gate netlist, and
   faults on the scan path and clock tree count as detected by the chain
   test. Transition-delay (at-speed) faults are not targeted.
-- Power by group for release 1.0 rests on the sign-off records of runs 7
-  and 8: run 8's rebuild in this release's work stopped in detailed routing
-  when the machine ran out of memory, so no power table of run 8 exists.
+- Power by group for release 1.0 comes from a rebuild of 0fc8634 that
+  finished its routing again in this release's work: 79.32 mW at TT,
+  against the 79.29 mW of run 8's sign-off record, so its routing is not
+  byte for byte run 8's.
 - The block was not timed flat inside the NPU. It keeps 6 ps of hold for
   that, which the notes on closing give as the usual loss.
 
