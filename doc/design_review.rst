@@ -66,8 +66,9 @@ in the RTL, while those to the grid and the LEF belong to the layout flow.
        running neighbours within a cycle, so assertion is now synchronized.
        The ready and valid outputs fall from the edge at which the
        synchronized reset rises, beats taken before it are discarded with
-       the core's state, and the interface states both. ``reg_ack`` comes
-       from a register whose reset takes priority.
+       the core's state, and the interface states both. ``reg_ack`` is the
+       acknowledge register gated with the port's synchronized reset
+       (``acknowledge & ~rst``).
      - ``test=reset``, ``test=regs``, four-state reset simulation
    * - R6. Registers behind a closed clock gate never saw their synchronous
        reset

@@ -130,6 +130,8 @@ Groups are processed in the order in which their descriptors arrive. Input
 rows are assigned to the frames of the legal groups in that order: the first
 N\ :sub:`0` rows to the first frame, the next N\ :sub:`1` rows to the second,
 and so on. Input rows of the next frame may be sent before its descriptor.
+The engine takes 32 rows and four beats before any descriptor, and then
+holds ``act_ready`` low.
 Results leave in the same order, frame by frame.
 
 Activation stream
@@ -138,6 +140,8 @@ Activation stream
 Each beat carries one column of one input row for the four channels of the
 group. Rows are sent in order, and within a row the columns are sent in order
 0 to 63. There is no row or frame marker: the engine counts beats.
+``act_ready`` is low only while the four-beat input FIFO is full or the core
+is in reset.
 
 Kernel stream
 ~~~~~~~~~~~~~
@@ -198,6 +202,7 @@ The engine consumes its five beats, sets ``ERROR.BAD_K`` or ``ERROR.BAD_N``
 (both when both are wrong), increments ``BAD_DESC``, and discards the group.
 No kernel words may follow an illegal descriptor: the next beat is taken as
 the first beat of a new descriptor. No input rows belong to a discarded group.
+``ERROR`` and ``BAD_DESC`` change once its fifth beat is taken.
 
 Result stream
 ~~~~~~~~~~~~~
@@ -231,18 +236,27 @@ Each output row is computed in ceil(64/H) passes of S x (K+H-1) cycles
 The engine adds at most 128 cycles to a row to write input rows ahead of the
 rows it computes, and one cycle at the start of each frame. With the input
 always valid and the output always ready, an output row therefore takes at
-most 385 cycles at K = 7 and 4,225 at K = 31.
+most 385 cycles at K = 7 and 4,225 at K = 31. Row cycles are counted at the
+result port, from the last beat of one output row to the last beat of the
+next, the first row of a frame included.
 
 An output row starts once the input rows it needs (rows up to i+p, or to N-1
 near the end of the frame) are stored. The line buffer holds 32 rows, so the
 engine stores input rows ahead of the current output row as far as its
-current K allows (up to row i-p+31). When a frame follows a frame of smaller
-K, its first output row can stall until rows 0 to p of its frame are stored.
+current K allows (up to row max(0, i-p)+31 of the frame). While neither
+kernel half is free, ``krn_ready`` is low, also for an illegal descriptor.
+Feed each port without waiting for another: a sender that waits on one port
+before it serves another can stall the engine. When a frame follows a frame
+of smaller K, its first output row can stall until rows 0 to p of its frame
+are stored.
 In the sustained workload (frames of at least 16 rows, input always valid)
 the rows written ahead during the frames at K = 7 cover the rows that a
 following frame at K = 31 needs, and its first row has no stall. A frame
 whose group is not completely loaded when the previous frame's last pass has
-been issued waits for the last kernel word.
+been issued waits for the last kernel word. With the output ready, a row's
+last result leaves at most the row figure above plus 64 cycles after the
+later of the last input beat that it needs and the previous row's last
+result.
 
 Kernels and descriptors are double-buffered in two halves. After ``rst_n``
 the first legal group loads into half 0, and the halves alternate from then
@@ -250,7 +264,8 @@ on; an illegal descriptor takes no half. The next group loads while the
 current frame computes, and its kernel words are written in kernel store
 cycles that the computation does not use (at least H-1 in each K+H-1 cycles).
 A group's half of the kernel store and its descriptor are released when the
-frame's last result has left the requantizer.
+frame's last result has left the requantizer, which needs the result port to
+be drained.
 
 Shared resources
 ----------------
@@ -290,12 +305,14 @@ The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
 access completes on the rising edge of ``reg_clk`` at which ``reg_req`` and
 ``reg_ack`` are both high. ``reg_ack`` is high for exactly one cycle, with
 ``reg_rdata`` holding the read data (0 for a write). ``reg_rdata`` keeps that
-value until the next acknowledge, and is 0 after the register port's reset
-until the first one. A new request may be
+value until the next acknowledge. From the fall of ``reg_rst_n`` until the
+port is in reset, ``reg_rdata`` may change without an acknowledge. It is 0
+from the next edge until the first acknowledge. A new request may be
 presented in the cycle after ``reg_ack``, so back-to-back accesses keep
-``reg_req`` high and change the address. An access takes about six
-``reg_clk`` cycles, because the request and the acknowledge each cross
-between the clocks through a two-stage synchronizer.
+``reg_req`` high and change the address. The request and the acknowledge
+each cross between the clocks through a two-stage synchronizer. With ``clk``
+at 1.0 GHz, an access completes on the fifth rising edge of ``reg_clk`` after
+``reg_req`` rises.
 
 The register file runs on ``clk``, so ``clk`` must run for an access to
 complete. Reads have no side effects. Addresses not listed read 0 and ignore
@@ -321,9 +338,14 @@ writes.
    * - 0x02
      - ``STATUS``
      - RO
-     - Bit 0: kernel half 0 loaded. Bit 1: half 1 loaded. Bit 2: a frame is
-       being computed. Bit 3: input FIFO empty. Bit 4: result FIFO empty.
-       Bit 5: the kernel loader is inside a group.
+     - Bits 0 and 1: bit h is set while half h holds a group whose kernel
+       words are all stored and which has not yet been released. Bit 2: a
+       frame has started (its group is loaded and the previous frame's last
+       pass has been issued) and its last pass has not been issued; the bit
+       stays set while the frame waits for input or ``HOLD``. Bit 3: input
+       FIFO empty. Bit 4: result FIFO empty. Bit 5: the loader has taken the
+       first beat of a descriptor, legal or not, and not yet its fifth beat
+       (illegal) or the write of its last kernel word.
    * - 0x03
      - ``ERROR``
      - RW1C
@@ -354,14 +376,16 @@ writes.
      - RW
      - 32 bits, no function (reset 0)
 
-The four counters are 32 bits wide and wrap.
+Bits not listed read 0 and ignore writes. The four counters are 32 bits
+wide and wrap.
 
 Resets
 ------
 
 Each reset is synchronized to its own clock by two flip-flops, for assertion
 as well as release, so every output changes only after an edge of its own
-clock. Both clocks must run during a reset.
+clock. Both clocks must run during a reset. At power-up, ``reg_rst_n`` must
+fall at least 4 ``clk`` cycles before ``rst_n`` rises.
 
 .. list-table::
    :header-rows: 1

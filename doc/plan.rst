@@ -362,8 +362,9 @@ registers, and read data in a ``clk`` holding register, and all of them stay
 stable while a toggle travels. The constraints bound every path between the
 clocks to one core period so that a held word settles before its toggle can
 be seen. ``hold_we`` and ``hold_addr`` reset to 0, so a stray access after
-``reg_rst_n`` is a read. ``reg_ack`` comes from a register whose reset takes
-priority.
+``reg_rst_n`` is a read. ``reg_ack`` is the acknowledge register gated with
+the port's synchronized reset (``acknowledge & ~rst``), so the reset masks it
+from the edge at which the port enters reset.
 
 One exception lies inside ``clk``. The kernel loader's word register never
 loads on an edge at which the kernel store writes, because ``krn_ready``
