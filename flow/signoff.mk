@@ -15,7 +15,7 @@ CLOCK_CORNERS := check-clock-WC check-clock-TC check-clock-BC
 LIBERTY_CORNERS := check-liberty-WC check-liberty-TC check-liberty-BC
 PORT_CORNERS := report-ports-WC report-ports-TC report-ports-BC
 PATH_REPORTS := report-paths-func-WC-setup report-paths-func-BC-hold
-OWN_CHECKS := $(CLOCK_CORNERS) check-clock-bad check-routed check-routed-bad report-ports-bad \
+OWN_CHECKS := $(CLOCK_CORNERS) check-clock-bad check-routed check-routed-bad check-routed-keepout-bad report-ports-bad \
     $(LIBERTY_CORNERS) check-liberty-bad \
     reset-xcheck reset-xcheck-bad reset-xcheck-netlist reset-xcheck-netlist-bad scan-shift scan-shift-bad
 POWER_STEPS := power-groups power-groups-bad grid-drop-routed grid-drop-routed-bad
@@ -223,7 +223,7 @@ check-liberty-bad: check-liberty-WC
 	@echo "check-liberty-bad: check_liberty failed on the moved arc, as it must"
 	@touch $(CHECKS)/$@.passed
 
-# utilization and pin tracks
+# utilization, pin tracks and the keep-out
 check-routed:
 	@mkdir -p $(CHECKS)
 	ROUTED_ODB=$(ROUTED) $(OPENROAD) scripts/check_routed.tcl
@@ -236,6 +236,16 @@ check-routed-bad:
 	grep -q "^FAIL result_tracks" $(TESTS)/routed_bad.log
 	@grep "^FAIL\|check_routed:" $(TESTS)/routed_bad.log
 	@echo "check-routed-bad: check_routed failed on the moved pin, as it must"
+	@touch $(CHECKS)/$@.passed
+
+check-routed-keepout-bad:
+	@mkdir -p $(TESTS) $(CHECKS)
+	ROUTED_ODB=$(ROUTED) BAD_ODB=$(TESTS)/keepout_routed_bad.odb $(OPENROAD) tests/cases/keepout_routed_bad.tcl
+	! ROUTED_ODB=$(TESTS)/keepout_routed_bad.odb $(OPENROAD) scripts/check_routed.tcl > $(TESTS)/keepout_routed_bad.log
+	grep -q "^FAIL keepout_instances: 1 instances inside {keepout_bad_cell " $(TESTS)/keepout_routed_bad.log
+	grep -q "^FAIL keepout_shapes: 0 supply, 4 signal and clock, 0 pin shapes" $(TESTS)/keepout_routed_bad.log
+	@grep "^FAIL\|check_routed:" $(TESTS)/keepout_routed_bad.log
+	@echo "check-routed-keepout-bad: check_routed failed on the cell and wire in the keep-out, as it must"
 	@touch $(CHECKS)/$@.passed
 
 # four-state reset simulation

@@ -1,6 +1,7 @@
 # Floorplan and scan check
 
 source [file join [file dirname [info script]] .. flow hierarchy.tcl]
+source [file join [file dirname [info script]] keepout_items.tcl]
 
 set failures 0
 proc verdict {ok item detail} {
@@ -20,7 +21,6 @@ if {![info exists ::env(LEGALIZED)]} {
 # Targets from the specification
 set utilization_target 54.0
 set utilization_tolerance 1.0
-set keepout_size 10.0
 set edge_clearance 14.0
 set top_signal_layer M7
 
@@ -56,98 +56,11 @@ set aspect [expr {double([$die dx]) / [$die dy]}]
 verdict [expr {abs($aspect - 1.3) <= 0.05}] outline [format "%s x %s um, width over height %.3f" [um [$die dx]] [um [$die dy]] $aspect]
 
 # Keep-out in the northeast corner of the die
-set size [expr {round($keepout_size * $dbu)}]
-set keepout [list [expr {[$die xMax] - $size}] [expr {[$die yMax] - $size}] [$die xMax] [$die yMax]]
+set keepout [keepout::square $block]
 proc inside {box} {
-    lassign $::keepout left bottom right top
-    return [expr {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top}]
+    return [keepout::overlaps $::keepout $box]
 }
-set rows 0
-foreach row [$block getRows] {
-    if {[inside [$row getBBox]]} {
-        incr rows
-    }
-}
-verdict [expr {$rows == 0}] keepout_rows "$rows rows inside"
-set instances {}
-foreach inst [$block getInsts] {
-    if {[inside [$inst getBBox]]} {
-        lappend instances [$inst getName]
-    }
-}
-set blocked 0
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    lassign $keepout left bottom right top
-    if {![$blockage isSoft] && [$box xMin] <= $left && [$box yMin] <= $bottom && [$box xMax] >= $right && [$box yMax] >= $top} {
-        set blocked 1
-    }
-}
-verdict $blocked keepout_blockage "a hard placement blockage [expr {$blocked ? {covers} : {does not cover}}] it"
-
-# Global placement may leave cells over the blockage, which legalization
-# moves out, so only a legalized design is held to an empty keep-out.
-if {$::env(LEGALIZED)} {
-    verdict [expr {![llength $instances]}] keepout_instances "[llength $instances] instances inside [lrange $instances 0 4]"
-} else {
-    puts "NOTE keepout_instances: not judged before legalization, [llength $instances] cells over the blockage [lrange $instances 0 4]"
-}
-set low_layers {M1 M2 M3 M4}
-set shapes 0
-foreach net [$block getNets] {
-    foreach swire [$net getSWires] {
-        foreach wire [$swire getWires] {
-            if {[$wire isVia]} {
-                set via [$wire getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$wire getBlockVia]
-                }
-                set layers [list [$via getBottomLayer] [$via getTopLayer]]
-                set names [lmap layer $layers {$layer getName}]
-            } else {
-                set names [list [[$wire getTechLayer] getName]]
-            }
-            foreach name $names {
-                if {$name in $low_layers && [inside $wire]} {
-                    incr shapes
-                }
-            }
-        }
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[[$shape getTechLayer] getName] in $low_layers && [inside $shape]} {
-                incr shapes
-            }
-        }
-    }
-}
-foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            if {[[$box getTechLayer] getName] in $low_layers && [inside $box]} {
-                incr shapes
-            }
-        }
-    }
-}
-verdict [expr {$shapes == 0}] keepout_shapes "$shapes supply, signal or pin shapes on M1 to M4 inside"
-set covered {}
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    lassign $keepout left bottom right top
-    if {[$box xMin] <= $left && [$box yMin] <= $bottom && [$box xMax] >= $right && [$box yMax] >= $top} {
-        lappend covered [[$box getTechLayer] getName]
-    }
-}
-set uncovered {}
-foreach layer $low_layers {
-    if {$layer ni $covered} {
-        lappend uncovered $layer
-    }
-}
-verdict [expr {![llength $uncovered]}] keepout_obstructions "routing obstructions cover it on [lsort -unique $covered], missing on [list $uncovered]"
+keepout::items $block $::env(LEGALIZED)
 
 # Macros by master
 set kernel_stores {}

@@ -1,6 +1,7 @@
-# Routed utilization and pin track check
+# Routed utilization, pin track and keep-out check
 
 source [file join [file dirname [info script]] verdict.tcl]
+source [file join [file dirname [info script]] keepout_items.tcl]
 
 set utilization_target 54.0
 
@@ -84,5 +85,9 @@ foreach bterm [$block getBTerms] {
 set activations [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] act_*]]
 verdict [expr {$pairs > 0 && $pairs == $activations && ![llength $off_track]}] result_tracks \
     "$pairs result pins for $activations activation pins, [llength $off_track] off track [lrange $off_track 0 2]"
+
+# The thermal sensor's corner after every step that follows placement:
+# clock tree, clock and hold ECOs, routing and fill
+keepout::items $block 1
 
 finish check_routed

@@ -86,6 +86,10 @@ step check-floorplan make --no-print-directory check-floorplan
 step check-floorplan-bad make --no-print-directory check-floorplan-bad
 step check-depth make --no-print-directory check-depth
 step check-depth-bad make --no-print-directory check-depth-bad
+# the routed check's keep-out items, failing on a cell, wire, via and patch
+# added to the placed database, since CI builds no routing
+step check-routed-keepout-bad make --no-print-directory check-routed-keepout-bad \
+    ROUTED=build/flow/results/asap7/bellbird_dwc/base/3_place.odb
 
 # constraints and taps on the placed database
 signoff_step signoff-early --early build/flow/results/asap7/bellbird_dwc/base/3_place.odb --out build/ci/early
