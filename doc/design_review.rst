@@ -150,8 +150,10 @@ in the RTL, while those to the grid and the LEF belong to the layout flow.
      - The delivered LEF cuts its M1 to M4 obstructions and any overlap shape
        out of the corner, and a check of the delivered LEF places a
        10 x 10 um dummy sensor there.
-     - ``make lef-keepout`` on the abstract of routed run 8 (the sensor
-       fits), and its bad case ``tests/cases/lef_keepout_bad.lef``
+     - The abstract: ``make lef-keepout`` on the cut abstract, and its bad
+       case ``tests/cases/lef_keepout_bad.lef``. The layout: the keep-out
+       items of ``make check-routed`` on the final database, and their bad
+       case ``make check-routed-keepout-bad``
 
 Release 1.1 change review
 -------------------------

@@ -536,14 +536,22 @@ Floorplan
   ``clk`` near the middle.
 * The northeast corner is a 10 x 10 um keep-out for the thermal sensor. It
   has no rows, cells, taps or fill, and no wire on M1 to M4, followpin rails
-  included. Supply straps on M5 and above may cross it.
+  included. Supply straps on M5 and above may cross it. The floorplan cuts
+  the rows short of it and puts a hard placement blockage and M1 to M4
+  routing obstructions over it.
 * Signals route on M2 to M7. M8 and M9 carry only power, and the block's
   supply pins are its M9 straps. The grid covers M1 to M9 over the whole core.
 
+The floorplan check holds the placed database to this keep-out, and the
+routed check the final one, with every kind of instance and every M1 to M4
+shape of wires, vias, patches, pins and rails. On run 12 both passed, the
+routed check after the clock and hold ECOs and the fill.
+
 The LEF abstract keeps the keep-out usable. Its M1 to M4 obstructions, and
-any overlap shape, are cut out of the 10 x 10 um corner. A check then places a
-10 x 10 um dummy sensor there. The sensor fits in the abstract of run 8, and
-the check fails on its bad abstract.
+any overlap shape, are cut out of the 10 x 10 um corner. The LEF check then
+places a 10 x 10 um dummy sensor in the cut abstract and fails on its bad
+abstract. It reads the cut copy alone, so it shows what the NPU sees, not
+what the layout holds.
 
 Sizes and margins
 -----------------
@@ -997,8 +1005,11 @@ Project scripts
    * - Four-state reset simulation
      - No control output is unknown after reset (Icarus)
      - RTL and final netlist
-   * - Pin-track check
-     - Every result pin on the track and layer of its activation counterpart
+   * - Routed check
+     - Every result pin on the track and layer of its activation counterpart,
+       and the keep-out holds no row, no instance and no M1 to M4 shape. Must
+       fail once on a copy with a moved pin, and once on a copy with a cell,
+       a wire, a via and a patch in the keep-out
      - Final layout
    * - Liberty-arc check
      - Each model's setup, hold, clock-to-output, output slew and clock tree
@@ -1011,8 +1022,9 @@ Project scripts
      - Routed database
    * - LEF keep-out check
      - A 10 x 10 um dummy sensor placed in the corner of the delivered LEF
-       meets no M1 to M4 obstruction or overlap shape
-     - LEF abstract of the routed database
+       meets no M1 to M4 obstruction or overlap shape. It reads the abstract
+       after the cut, not the layout
+     - Cut LEF abstract
 
 On run 8 the sign-off command passed every check, including the bench on the
 synthesized and final netlists, line and branch coverage of 100% and 99.4%,

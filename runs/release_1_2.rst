@@ -494,6 +494,58 @@ timing and mutant checks. The mutant bars read 93.3% of 30 and 90.0% of
 20, with survivors 8, 10, 94 and 102. ``antenna`` is not applicable
 because the kit has no antenna rules.
 
+The keep-out on the routed database
+-----------------------------------
+
+Until commit 4737b43 only the floorplan check looked into the thermal
+sensor's 10 x 10 um corner, on the placed database. The clock tree, both
+ECOs, routing and fill were not checked there, and the LEF step reads the
+abstract after its cut, so it could not fail on routed metal. Commit
+4737b43 adds the keep-out items to the routed check. The build folder of
+run 12 did not survive a change of machine, so ``make signoff`` rebuilt
+run 12 in the working checkout at 4737b43, with an empty build folder, on
+eight threads, from 14:11 to 16:49 on 27 December: 130 minutes to the GDS
+and 28 of steps. The commits since 0f0562b change no input of a flow stage.
+The clock ECO made the same 350 swaps, and the hold ECO inserted the same
+181 buffers after one restart on DRT-1231. The rebuilt Liberty models and
+the cut LEF abstract are byte for byte the views committed from run 12, so
+this rebuild is run 12. Its hashes, for later rebuilds::
+
+    sha256 6_final.def  0eb3e8e4fc2bbf889e1c7a927b177851abc99e781559a08dd6b5f0dbe53864e8
+    sha256 6_final.v    d2ab752f327700453eec6a2cb8967474af8eddbca6a35d6ad2b263e3fbb0b865
+    sha256 6_final.gds  1a74f748a410ef425100f3d1f598396d15323727a5a90b4d1080246f3cda1302
+
+The routed check on ``6_final.odb``::
+
+    NOTE keepout_square: 0.000 0.000 183.196 141.558 die, keep-out 173.196 131.558 183.196 141.558 um
+    PASS keepout_rows: 0 rows inside
+    PASS keepout_blockage: a hard placement blockage covers it
+    PASS keepout_instances: 0 instances inside
+    PASS keepout_shapes: 0 supply, 0 signal and clock, 0 pin shapes on M1 to M4 inside
+    PASS keepout_obstructions: routing obstructions cover it on M1 M2 M3 M4, missing on {}
+    check_routed: PASS
+
+The same items passed on ``6_1_fill.odb``, the routed database before the
+two ECOs, and ``make check-routed-keepout-bad`` failed as it must on a copy
+with a buffer, an M3 wire, an M3-M4 via and an M4 patch in the corner. A
+probe read the corner of ``6_final.gds`` with KLayout, every cell
+flattened: it holds shapes on M5 to M9 and V5 to V8 (the supply straps),
+the die area (235/0) and the placement blockage, which the GDS merge
+writes on a layer of its own (31/0), and no shape on M1 to M4 or V0 to V4.
+The probe is not a project check and is not committed.
+
+The corner was empty, so the layout was not changed and no ECO was
+needed. ``make signoff`` ended with SIGNOFF PASS, 30 checks passed with
+the lock beside the checkout, and 0 of its 38 steps failed, the new
+failing case among them::
+
+    signoff: verdict SIGNOFF PASS bellbird_dwc: 30 passed; not applicable: frozen, antenna, levels, faults
+    signoff: 0 of 38 steps failed
+
+Its figures equal the release run's: setup +6.0 ps at SS, hold +6.8 ps,
+79.74 mW, 384 and 4,225 row cycles, stuck-at test coverage 98.52%, and a
+static drop at SS of 0.74% on VDD and 0.71% on VSS.
+
 What was not run
 ----------------
 

@@ -22,3 +22,4 @@ run11r,Release 1.1,GDS,2,59126,60002,25218,56,4.3,0.0,2.4,0,0,0.48,0.48,run 11 r
 run12,Release 1.2,GDS,2,59126,60265,25218,56,6.0,0.0,6.8,0,0,0.46,0.47,port buffers beside their pins (krn_ready 68.5 ps at SS); hold ECO after the clock ECO (350 swaps): 181 buffers; hold +6.8 ps at FF; built in a working folder; signoff run --record: SIGNOFF PASS; its fresh-clone rebuild is run12r
 run12r,Release 1.2,GDS,2,59126,60265,25218,56,6.0,0.0,6.8,0,0,0.46,0.47,run 12 rebuilt by make signoff in a fresh clone of 0f0562b with an empty build folder in 172 min; netlist and DEF identical to run 12's; SIGNOFF PASS and 0 of 37 steps failed; --release passed with the lock compared
 run8p,Release 1.2,GDS,2,73098,79560,28644,,,,,,,,,clone of 0fc8634 routed again from its global route after a detailed route stopped for memory; signoff run --only power: 79.32 mW at TT against run 8's 79.29 mW; power by group and drop at SS (0.74% VDD and 0.73% VSS) for the release 1.2 record; no full sign-off run
+run12k,Release 1.2,GDS,2,59126,60265,25218,56,6.0,0.0,6.8,0,0,0.46,0.47,run 12 rebuilt by make signoff in the working checkout at 4737b43 with an empty build folder in 158 min; views identical to run 12's; the routed check's new keep-out items passed on 6_final.odb; SIGNOFF PASS (30 passed with the lock) and 0 of 38 steps failed

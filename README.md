@@ -37,10 +37,25 @@ identical to those of run 12, which was first built in a working build
 folder and whose views and `runs/signoff.csv` are committed. `signoff run
 signoff/bellbird_dwc.toml --release` on the clone's build then passed
 30 checks with the lock compared, the testbench included. The
-commits after 0f0562b add a report of the hold ECO router's markers (`make
-report-drc-markers`, not a sign-off step) and change only documents and
-records. To rebuild release 1.2, run `git checkout 0f0562b` in a fresh
-clone and then `make signoff` (about three hours on eight threads).
+commits after 0f0562b change no input of a flow stage. They add a report
+of the hold ECO router's markers (`make report-drc-markers`, not a
+sign-off step), hold the final database's thermal sensor corner empty in
+the routed check, and change documents and records. To rebuild release
+1.2, run `git checkout 0f0562b` in a fresh clone and then `make signoff`
+(about three hours on eight threads); `make signoff` at a later commit
+builds the same layout and runs the later checks too.
+
+The routed check (`make check-routed`) holds the 10 x 10 um keep-out of
+the final database to no row, no instance and no M1 to M4 shape, wires,
+vias, patches, pins and rails included, and fails on a copy with a cell, a
+wire, a via and a patch there (`make check-routed-keepout-bad`). The LEF
+step checks only the abstract after its cut. `make signoff` at 4737b43
+rebuilt run 12 from an empty build folder in 158 minutes on eight threads,
+with views byte for byte those committed from run 12: the corner was
+empty, the layout was not changed, and the run gave SIGNOFF PASS (30
+checks passed, the lock beside the checkout) with 0 of its 38 steps
+failed (run `run12k` in `runs/runs.csv`; the release record in `runs/`
+gives its hashes).
 
 | Figure | Limit | Release 1.0 (run 8) | Release 1.1 (run 11) | Release 1.2 (run 12) |
 |---|---|---|---|---|
@@ -143,6 +158,7 @@ about 25 minutes more, 17 of them in the gate-level pattern check.
 | `make signoff-steps` | Every step of `make signoff` on the results that exist, without rebuilding |
 | `make signoff-scripts` | The own checks alone, on the results that exist |
 | `make global-route` | The flow through global routing, to judge a change before detailed routing |
+| `make check-routed`, `check-routed-keepout-bad` | The routed check on the final database: utilization, result pin tracks, and the thermal sensor keep-out (no row, instance or M1 to M4 shape), with its failing case, which CI runs on the placed database |
 | `make report-ports-WC`, `report-cells`, `hold-classes`, `report-paths-func-WC-setup` | Reports on the routed block, which `make signoff` writes: port transitions and input loads at a corner with each port cell's distance from its pin (failing beyond 10 um, and at SS beyond 100 ps), cells by unit, hold buffers by class (scan hop, scan pin, SRAM pin, logic by unit) before and after the hold ECO, worst paths in `func` |
 | `make atpg`, `atpg-patterns` | The stuck-at ATPG on the final netlist and its coverage report (`build/flow/atpg/coverage.txt`), and the gate-level check of 16 patterns with a forced fault, which `make signoff` runs |
 | `make power-groups`, `grid-drop-routed` | Power by group from sign-off's power table, and the static drop at SS with the specification's SRAM power, which `make signoff` runs after the sign-off command |
